@@ -77,7 +77,10 @@ on the FFT link.
      - top
      - 1 word per cycle
      - Tiles in index order onto a registered chain to a 16-word output
-       FIFO at the west edge, against credits from that FIFO
+       FIFO at the west edge, against credits from that FIFO. The FIFO
+       is a 14-word queue and a two-word output slice; ``fft_ready``
+       reaches only the slice, and the queue pops on the slice's
+       registered ready.
    * - Register file
      - top, ``aclk``
      -
@@ -329,7 +332,10 @@ register file beside the AXI4-Lite pins on the south edge. The
 dispatcher and drain collector sit at the slot's northwest corner, at
 the inner corner. The spine and the drain chain run in the channel and
 strip, with registers at most 150 um apart, and the drain chain ends in
-the output FIFO at the west edge beside the FFT pins.
+the output FIFO in the north band. The FFT pins stand on the west edge
+of the band, and the FIFO's head, pointers and output slice stand in a
+compact group beside them; only the queue's store spreads along the
+band, one bit after another, with each bit's entries together.
 
 The partitions own M1 to M6. The top routes signals on M1 to M7, with
 M7 vertical, so every horizontal top-level signal runs on M2, M4 or M6
@@ -381,7 +387,8 @@ Timing budgets
    * - Router inputs
      - 60% of the period inside, first register within 20 um of the pins
    * - FFT outputs and ``fft_ready``
-     - 50% of the period, registers at the west edge
+     - 50% of the period, registers at the west edge; ``fft_ready``
+       enables only the output slice
    * - AXI4-Lite
      - 55% of 1.818 ns
    * - Tile ports

@@ -34,21 +34,65 @@ module cmu_output_fifo
     end
   end
 
-  // the FIFO head drives the FFT link
-  assign transfer = fft_valid & fft_ready;
+  // The queue holds DEPTH - 2 words and a two-word output slice the other
+  // two, so the collector's DEPTH credits still count every place. The
+  // slice takes fft_ready alone: the queue pops on the slice's registered
+  // ready, so fft_ready never reaches the queue's store or read mux.
+  logic        queue_valid;
+  logic [64:0] queue_data;
+  logic        queue_pop;
+  logic        out_valid;
+  logic [64:0] out_data;
+  logic        skid_valid;
+  logic [64:0] skid_data;
+  logic        advance;
 
   cmu_fifo #(
     .WIDTH (65),
-    .DEPTH (DEPTH)
+    .DEPTH (DEPTH - 2)
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (word_valid),
     .push_data ({final_word, word_data}),
-    .pop       (transfer),
-    .out_valid (fft_valid),
-    .out_data  ({fft_last, fft_data})
+    .pop       (queue_pop),
+    .out_valid (queue_valid),
+    .out_data  (queue_data)
   );
+
+  // The slice accepts while its skid register is empty. The output
+  // register advances when it is empty or the FFT takes its word; a word
+  // that arrives while the output stalls waits in the skid register.
+  assign queue_pop = queue_valid & ~skid_valid;
+  assign advance = ~out_valid | fft_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (advance) begin
+      out_valid <= skid_valid | queue_pop;
+      skid_valid <= 1'b0;
+    end else if (queue_pop) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      out_data <= skid_valid ? skid_data : queue_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!advance & queue_pop) begin
+      skid_data <= queue_data;
+    end
+  end
+
+  assign fft_valid = out_valid;
+  assign {fft_last, fft_data} = out_data;
+  assign transfer = fft_valid & fft_ready;
 
   // returns to the collector and the step status
   always_ff @(posedge clk) begin
