@@ -12,6 +12,9 @@ set block [ord::get_db_block]
 # dispatch pins and each drain stage over the drain pins of the tiles that
 # it serves, and the tiles' buses leave their pins straight into it.
 set drain_x [expr {0.75 * $tile_width}]
+
+# Start the FIFO store clear of the head's columns (about ten of them)
+set fifo_store_x 20
 set sites [dict create \
   dispatch [list channel [expr {$notch_x + 8}] centre name] \
   corner [list channel [expr {[lindex $column_x 2] + $drain_x}] centre name] \
@@ -22,13 +25,14 @@ set sites [dict create \
   east_drain [list channel [expr {[lindex $column_x 4] + 20}] centre name] \
   east_near [list channel [expr {[lindex $column_x 4] + $tile_width / 2 + 4}] centre name] \
   east_far [list channel [expr {[lindex $column_x 5] + $tile_width / 2}] centre name] \
-  output_fifo [list north $margin spread bit [expr {$notch_x - $margin}]]]
+  fifo_head [list north 1 start name] \
+  fifo_store [list north $fifo_store_x spread bit [expr {$notch_x - $margin}]]]
 
 # Registers by instance name: the first pattern that matches decides the
-# site. The output FIFO spreads along the whole north band from the west
-# edge, one bit after another, so that each bit's entries and head stand
-# together beside their read mux. Packed at the west end, its own wiring
-# overflowed the band.
+# site. The output FIFO's store spreads along the north band, one bit after
+# another, because packed at the west end its own wiring overflowed the
+# band. Its head, pointers and count stay together at the west edge beside
+# the FFT pins, since fft_ready enables them within half a cycle.
 set unit_sites {
   {u_dispatch/dsp_data*} dispatch
   {u_dispatch/dsp_valid*} dispatch
@@ -46,7 +50,8 @@ set unit_sites {
   {u_drain_east/*} east_drain
   {g_east[1].u_stage/*} east_near
   {g_east[2].u_stage/*} east_far
-  {u_output_fifo/*} output_fifo
+  {u_output_fifo/u_queue/entries*} fifo_store
+  {u_output_fifo/*} fifo_head
 }
 
 # Collect each site's registers with their sort keys: the pattern, then

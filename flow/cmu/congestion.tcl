@@ -22,15 +22,16 @@ set report [file join $::env(REPORTS_DIR) congestion.rpt]
 global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_iterations 10 -verbose \
   -congestion_report_file $report
 
-# Bands of the floorplan, in um: the channel west of the inner corner and
-# the strip east of it
+# Bands of the floorplan, in um: the channel west of the inner corner, the
+# strip east of it, the shared slot and the north band
 set bands [dict create \
   channel [list 0 $channel_bottom $notch_x $channel_top] \
   strip [list $notch_x $channel_bottom $die_width $channel_top] \
-  slot [list $slot_left $slot_bottom $slot_right $slot_top]]
+  slot [list $slot_left $slot_bottom $slot_right $slot_top] \
+  band [list 0 $band_bottom $notch_x $band_top]]
 
 # Sum the overflow of each congested box into the bands that it touches
-set totals [dict create channel 0 strip 0 slot 0 elsewhere 0]
+set totals [dict create channel 0 strip 0 slot 0 band 0 elsewhere 0]
 set overflow 0
 set file [open $report]
 while {[gets $file line] >= 0} {

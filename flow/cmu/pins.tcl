@@ -26,15 +26,17 @@ proc cmu_match {ports patterns} {
 }
 set router [cmu_match $ports {rtr_valid rtr_data[*] rtr_ready}]
 set fft [cmu_match $ports {fft_ready fft_valid fft_last fft_data[*]}]
+set tile_scan_in [cmu_match $ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]}}]
+set tile_scan_out [cmu_match $ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]}}]
 set south [cmu_match $ports {
-  {scan_in[*]} scan_en test_mode rst_n
+  {scan_in[4]} {scan_in[5]} scan_en test_mode rst_n
   axil_awvalid axil_awready {axil_awaddr[*]} axil_wvalid axil_wready {axil_wdata[*]} {axil_wstrb[*]}
   axil_bvalid axil_bready {axil_bresp[*]} clk aclk
   axil_arvalid axil_arready {axil_araddr[*]} axil_rvalid axil_rready {axil_rdata[*]} {axil_rresp[*]}
-  {scan_out[*]}
+  {scan_out[4]} {scan_out[5]}
 }]
 foreach port $ports {
-  if {$port ni [concat $router $fft $south]} {
+  if {$port ni [concat $router $fft $south $tile_scan_in $tile_scan_out]} {
     utl::error FLW 923 "pins.tcl: port $port belongs to no edge"
   }
 }
@@ -82,3 +84,20 @@ cmu_place_row $fft M4 horizontal 0 1 [expr {$band_bottom + 1}] [expr {$band_top 
 
 # AXI4-Lite, clocks, reset and test on the south edge below the slot
 cmu_place_row $south M5 vertical 0 1 [expr {$slot_left + 1}] [expr {$slot_right - 1}] 0.012 0.48
+
+# Scan chains 0 to 3 of the tiles on the south edge, under the tile pins
+# where the chains enter tile 0 and leave tile 7. Their nets cross the
+# tiles on M7, and from the slot they had to run the whole channel.
+foreach {ports tile pattern} [list $tile_scan_in u_tile0 {scan_in*} $tile_scan_out u_tile7 {scan_out*}] {
+  set low 1e30
+  set high -1e30
+  foreach mterm [$tile_master getMTerms] {
+    if {[string match $pattern [$mterm getName]]} {
+      set box [$mterm getBBox]
+      set low [expr {min($low, double([$box xMin]) / $dbu)}]
+      set high [expr {max($high, double([$box xMax]) / $dbu)}]
+    }
+  }
+  set x [lindex $column_x [lindex [dict get $tile_sites $tile] 0]]
+  cmu_place_row $ports M5 vertical 0 1 [expr {$x + $low - 2}] [expr {$x + $high + 2}] 0.012 0.48
+}

@@ -32,12 +32,33 @@ dict for {tile site} $tile_sites {
 # beside the shared slot and the channel keep their rows.
 set right_x [lmap x $column_x {expr {$x + $tile_width}}]
 set south_top [expr {$margin + $tile_height}]
+
+# Keep two supply pitches of rows in the south margin under the pins of
+# the tiles' scan chains, which enter tile 0 and leave tile 7, so that
+# their port buffers stand at the pins and the nets cross the tile on M7.
+# Without them, the buffer under tile 7 was legalized beside the shared
+# slot, 145 um along the margin.
+proc cmu_scan_island {tile_master tile_x pattern dbu} {
+  set xs {}
+  foreach mterm [$tile_master getMTerms] {
+    if {[string match $pattern [$mterm getName]]} {
+      set box [$mterm getBBox]
+      lappend xs [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    }
+  }
+  set centre [expr {$tile_x + ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  return [list [expr {$centre - 5.4}] [expr {$centre + 5.4}]]
+}
+lassign [cmu_scan_island $tile_master [lindex $column_x 0] {scan_in*} $dbu] in_left in_right
+lassign [cmu_scan_island $tile_master [lindex $column_x 5] {scan_out*} $dbu] out_left out_right
 set keep_outs [list \
   [list 0 0 [lindex $column_x 0] $south_top] \
-  [list [lindex $column_x 0] 0 [lindex $right_x 2] $margin] \
+  [list [lindex $column_x 0] 0 $in_left $margin] \
+  [list $in_right 0 [lindex $right_x 2] $margin] \
   [list [lindex $right_x 0] $margin [lindex $column_x 1] $south_top] \
   [list [lindex $right_x 1] $margin [lindex $column_x 2] $south_top] \
-  [list [lindex $column_x 4] 0 [lindex $right_x 5] $margin] \
+  [list [lindex $column_x 4] 0 $out_left $margin] \
+  [list $out_right 0 [lindex $right_x 5] $margin] \
   [list [lindex $right_x 4] $margin [lindex $column_x 5] $south_top] \
   [list [lindex $right_x 5] 0 $die_width $south_top] \
   [list 0 $notch_y [lindex $column_x 0] $band_bottom] \
