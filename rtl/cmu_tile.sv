@@ -137,6 +137,22 @@ module cmu_tile
 
   // Check that no bank ever has two requests: the bank mapping gives every
   // lane of a group its own bank, and the sequencer runs only between steps.
+  // The tile's reset comes through the spine's link stages, so after
+  // power-up its registers run on the values they came up with until the
+  // reset arrives. The check starts once the tile has been in reset; the
+  // flag has no load in the netlist.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
     logic [LANES:0] requests;
 
@@ -146,7 +162,7 @@ module cmu_tile
 
     assign requests[LANES] = sequencer_valid[b];
 
-    assert property (@(posedge clk) disable iff (!reset_n) $onehot0(requests))
+    assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) $onehot0(requests))
       else $error("cmu_tile: bank %0d has two requests (%b)", b, requests);
   end
 
