@@ -90,7 +90,7 @@ timing-routed-tile: gds-tile
 # Picture of the routed tile
 picture-tile: gds-tile
 	klayout -zz -rd gds=$(TILE_RESULTS)/6_final.gds \
-	  -rd picture=$(TILE_WORK)/reports/asap7/cmu_tile/base/cmu_tile.png -r $(CURDIR)/flow/cmu_tile/picture.py
+	  -rd picture=$(TILE_WORK)/reports/asap7/cmu_tile/base/cmu_tile.png -r $(CURDIR)/flow/picture_gds.py
 
 # Checks of every landing
 check:

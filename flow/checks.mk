@@ -13,6 +13,10 @@ scan_newest = $(firstword $(wildcard $(foreach stage,$(SCAN_STAGES),$(1)/$(stage
 SCAN_TILE_ODB ?= $(call scan_newest,$(SCAN_TILE_RESULTS))
 SCAN_TOP_ODB ?= $(call scan_newest,$(SCAN_TOP_RESULTS))
 
+# Icarus shifts the top's 9,272 cycles across 50,000 cells in more than the
+# script's default 900 s, which stopped the first run of the top's chains
+SCAN_TOP_TIMEOUT ?= 5400
+
 .PHONY: fourstate scan-shift-tile scan-shift-top
 
 fourstate:
@@ -30,10 +34,10 @@ scan-shift-top:
 	@test -n "$(SCAN_TOP_ODB)" || { echo "scan-shift-top: no top database with chains in $(SCAN_TOP_RESULTS)"; exit 1; }
 	@test -n "$(SCAN_TILE_ODB)" || { echo "scan-shift-top: no tile database in $(SCAN_TILE_RESULTS)"; exit 1; }
 ifdef SCAN_TOP_FLAT
-	scripts/scan_shift.py --out $(SCAN_WORK)/cmu $(SCAN_TOP_ODB) $(SCAN_TILE_ODB)
+	scripts/scan_shift.py --out $(SCAN_WORK)/cmu --timeout $(SCAN_TOP_TIMEOUT) $(SCAN_TOP_ODB) $(SCAN_TILE_ODB)
 else
 	scripts/scan_shift.py --out $(SCAN_WORK)/cmu_tile $(SCAN_TILE_ODB)
-	scripts/scan_shift.py --out $(SCAN_WORK)/cmu --shell cmu_tile $(SCAN_TOP_ODB) $(SCAN_TILE_ODB)
+	scripts/scan_shift.py --out $(SCAN_WORK)/cmu --shell cmu_tile --timeout $(SCAN_TOP_TIMEOUT) $(SCAN_TOP_ODB) $(SCAN_TILE_ODB)
 endif
 
 # Timing checks of the project's own

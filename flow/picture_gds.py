@@ -1,17 +1,21 @@
-# cmu_tile layout picture
+# Layout picture of a level, from its GDS
 
 import pya
 
-# The GDS and the picture come from klayout -rd gds=FILE -rd picture=FILE
+# The GDS and the picture come from klayout -rd gds=FILE -rd picture=FILE;
+# -rd size=WIDTHxHEIGHT sets the picture's pixels (the tile's by default)
 gds_file, png_file = gds, picture  # noqa: F821
+width, height = (int(n) for n in globals().get("size", "380x790").split("x"))
 
-# Routing layers from M2 to M6, drawn solid, lowest first
+# Routing layers from M2 to M7, drawn solid, lowest first. The tile has
+# nothing on M7; the top routes its vertical signals there.
 layers = [
     (20, "#c8c8c8"),
     (30, "#7fa7d6"),
     (40, "#7cc47f"),
     (50, "#e0b050"),
     (60, "#d0605a"),
+    (70, "#9a6fc0"),
 ]
 
 view = pya.LayoutView()
@@ -33,5 +37,5 @@ for number, colour in layers:
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 380, 790)
-print("picture.py: wrote", png_file)
+view.save_image(png_file, width, height)
+print("picture_gds.py: wrote", png_file)

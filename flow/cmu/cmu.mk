@@ -1,6 +1,6 @@
 # cmu top level
 
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 TOP_WORK ?= $(CURDIR)/build/cmu
 TOP_CONFIG := $(CURDIR)/flow/cmu/config.mk
 
@@ -18,7 +18,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_FLOW = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: synth-top floorplan-top place-top legal-top cts-top grt-top route-top final-top \
-  floorplan-check-top congestion-top slvt-top picture-top
+  floorplan-check-top congestion-top slvt-top picture-top picture-routed-top
 
 synth-top:
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' synth
@@ -65,6 +65,11 @@ picture-top:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cmu/picture.tcl RUN_LOG_NAME_STEM=picture
 	klayout -zz -rd shapes=$(TOP_RESULTS)/cmu_picture.txt \
 	  -rd picture=$(TOP_WORK)/reports/asap7/cmu/base/cmu.png -r $(CURDIR)/flow/cmu/picture.py
+
+# Picture of the routed top from its GDS, the tiles drawn from their own
+picture-routed-top:
+	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd size=1170x800 \
+	  -rd picture=$(TOP_WORK)/reports/asap7/cmu/base/cmu_routed.png -r $(CURDIR)/flow/picture_gds.py
 
 clean::
 	rm -rf $(TOP_WORK)

@@ -21,7 +21,12 @@ export TILE_SLOW_LIB = $(TILE_VIEWS)/cmu_tile_slow.lib
 export TILE_FAST_LIB = $(TILE_VIEWS)/cmu_tile_fast.lib
 export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_LIBS = $(TILE_SLOW_LIB)
-export GDS_ALLOW_EMPTY = cmu_tile
+
+# The routed tile's layout goes into the top's GDS, so that the top's
+# layout checks see each tile as drawn. Its bank macros have no layout.
+TILE_GDS ?= $(CMU_ROOT)/build/cmu_tile/results/asap7/cmu_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # Libraries: LVT first, so flops, clock buffers, taps and ties are LVT
 export ASAP7_USE_VT = LVT RVT SLVT
