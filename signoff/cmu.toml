@@ -1093,3 +1093,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after floorplan and placement"
+
+# Inputs and outputs that the interface specification leaves unused
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "The register file answers OKAY (0) or SLVERR (2) and nothing else, so bit 0 of each response is always 0 (Jekabpils-CMU interface, Registers)."
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
+reason = "No register has a field above bit 23, and bits that the register table does not name ignore writes, so the top byte of a write and its strobe are never read (Jekabpils-CMU interface, Registers)."
+
+[[allow]]
+what = "unread_input"
+names = ["rtr_data[0]", "rtr_data[1]", "rtr_data[2]", "rtr_data[3]", "rtr_data[4]", "rtr_data[5]", "rtr_data[6]", "rtr_data[7]", "rtr_data[8]", "rtr_data[9]", "rtr_data[10]", "rtr_data[11]", "rtr_data[32]", "rtr_data[33]", "rtr_data[34]", "rtr_data[35]", "rtr_data[36]", "rtr_data[37]", "rtr_data[38]", "rtr_data[39]", "rtr_data[40]", "rtr_data[41]", "rtr_data[42]", "rtr_data[43]", "rtr_data[64]", "rtr_data[65]", "rtr_data[66]", "rtr_data[67]", "rtr_data[68]", "rtr_data[69]", "rtr_data[70]", "rtr_data[71]", "rtr_data[72]", "rtr_data[73]", "rtr_data[74]", "rtr_data[75]"]
+reason = "The stencil uses the 12-bit fraction, bits 23:12 of each Q8.24 coordinate, and bits 11:0 of x, y and z are not used (Jekabpils-CMU interface, Stencil and filter)."
