@@ -57,7 +57,10 @@ the test or run that covers the fault and whether it has run.
        strip and under the router pins, and the pins pass. The congestion
        check of the placement alone, with ten rounds of rip-up and the
        platform's margins, still counts 9 in the strip by the dispatcher
-       register.
+       register. The global route of runs/top-10, the first top routed in
+       detail, again has no overflow on any layer, and its detailed route
+       ends with no violation; its congestion check of the placement
+       counts 14 in the strip and none elsewhere.
    * - DR-5
      - With equal rows and an 8 um channel the notch was 24.3% of the
        bounding box.
@@ -105,8 +108,10 @@ the test or run that covers the fault and whether it has run.
      - ``signoff run`` with ``power`` and ``ir`` at both levels on the
        routed databases. The routed tile dropped 1.81% on VDD in
        runs/tile-07, above its 0.5% share, and 0.41% on VDD and 0.36% on
-       VSS in runs/tile-08 with straps over the macro columns. The top
-       has not been run: open.
+       VSS in runs/tile-08 with straps over the macro columns. On the
+       routed top (runs/top-10) the sign-off command stops ``power`` and
+       ``ir``: the specification's top limits give a power for the bank
+       macro, which the top holds only inside its tiles. Open.
    * - DR-11
      - At 869 ps the A stage has less time than the plan's 600 ps,
        which did not say whether it included the macro.
@@ -130,7 +135,8 @@ the test or run that covers the fault and whether it has run.
      - ``scripts/ir_budget.py`` on the sign-off reports of both levels,
        in both revisions. It failed on the tile of runs/tile-07
        (1.81%). The tile of runs/tile-08 meets its share (0.41%), and
-       the script still fails for want of a top report.
+       the script still fails for want of a top report: the routed top
+       of runs/top-10 has none, since sign-off stops its ``ir`` check.
    * - R2-2
      - ``rst_n`` low for one ``clk`` cycle at an edge without an
        ``aclk`` edge reset the ``clk`` copy of a command toggle but not

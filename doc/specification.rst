@@ -402,3 +402,50 @@ ECO may touch only 5% of each level's instances, so the 1.10 GHz closure
 repairs setup with a margin and leaves few endpoints within 40 ps of
 zero. The SLVT limit of 32% of cells at each level bounds how much of
 that margin can come from the threshold voltage.
+
+RTL changes and the freeze
+--------------------------
+
+The RTL is not frozen yet. The first full pass of both levels has called
+for five RTL changes, each by a line of a placement, global-route or
+final report. The first four are made; the fifth is not, and the freeze
+is declared with the commit that makes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Report line that called for it
+     - Commit
+   * - The output FIFO's store is written on every push, so that
+       ``fft_ready`` enables only the head and pointers
+     - top-05 placement: ``fft_ready`` enabled all 1,040 flops of the
+       FIFO, -74.8 ps
+     - ``08511b7``
+   * - A seventh stage in the B-spline axis unit, with the cube split
+       into 4-bit digit products
+     - top-06 placement: the partial cubes and the seven-term sum of
+       ``w0`` in one axis unit, -43.1 ps
+     - ``3f09474``
+   * - A reset register of its own for each tile, and the tiles'
+       overflow pulses registered before they are counted
+     - top-08 global route: the merged reset flop, -137.6 ps; top-08
+       placement: the overflow count, -40.4 ps
+     - ``7148897``
+   * - The output FIFO's two-word output slice
+     - top-09 placement: ``fft_ready ->
+       u_output_fifo/u_queue/out_data[62]``, -161.0 ps
+     - ``41b9f6f``
+   * - The spine's link stages and the return stage take their
+       synchronous reset from a register beside them, as the tiles do
+     - top-10 final report: ``u_reset/u_core_register/reset_n ->
+       u_return_stage/data_out[0]``, -91.0 ps, through about 600 um of
+       reset net
+     - not made
+
+After the freeze an RTL change needs a reason from a report, a review or
+a failing test, named in its commit. The outlines and pins are fixed
+already: the tile is 77.76 by 162.0 um with its ports on the north edge
+and its supply pins on M6, and the top is the L of the floorplan section,
+514.704 by 352.032 um less the notch of 257.352 by 176.016 um, a die of
+135,894 um2, with the pin sides that its floorplan check enforces.

@@ -209,9 +209,14 @@ Verilator.
 
 The design review's DR-9 check is an assertion in ``cmu_tile``, beside
 the crossbar, that no bank has more than one request from the lanes and
-the sequencer in any cycle. It is active in every run. With the bank
-mapping cut to ``x mod 4`` in a scratch copy of the RTL, it failed in the
-first atoms of the ``workload`` run (``bank 0 has two requests``).
+the sequencer in any cycle. It is active in every run once the tile has
+been in reset. With the bank mapping cut to ``x mod 4`` in a scratch copy
+of the RTL, it failed in the first atoms of the ``workload`` run
+(``bank 0 has two requests``). In the top's gate-level runs of sign-off,
+which start every register at a random value, it first fired at the first
+clock edge, before the tile's reset had come through the spine's link
+stages (runs/top-10, seeds 2 and 3); it now starts once the tile has been
+in reset, and those runs pass.
 
 Three mutants of the scan controls survive every run: ``scan_en`` stuck
 at 0 or ``~scan_en`` stuck at 1 in the macro write enable, and
@@ -453,8 +458,52 @@ scan_in[1] ends after ... 499 flops``. With the clock of one flop of
 chain 2 tied to 0, chains 0, 1 and 3 passed and chain 2 gave X at all 201
 compared bits.
 
-The top's chains were not simulated, because no top database with chains
-exists yet, and ``make scan-shift-top`` fails until one does. The trace
-through tiles and the tile shells were run on a small netlist with two
-tiles in series between two top flops and an inverter. Shells and full
-tile netlists gave the same result there (2,268 flops, inverting).
+The trace through tiles and the tile shells were first run on a small
+netlist with two tiles in series between two top flops and an inverter.
+Shells and full tile netlists gave the same result there (2,268 flops,
+inverting).
+
+The top's six chains passed on the routed top of runs/top-10
+(``6_final``), with the routed tile-08 traced for the shells. The first
+run, on the same top after global routing, stopped at the script's
+900 s limit for the simulation and failed; the top's limit is now
+5,400 s, and the routed run took 1,174 s of simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Path
+     - Inversion
+     - Result
+   * - 0
+     - 9,064
+     - ``scan_in[0]``, the eight tiles, ``scan_out[0]``
+     - none
+     - pass
+   * - 1
+     - 9,072
+     - ``scan_in[1]``, the eight tiles, ``scan_out[1]``
+     - none
+     - pass
+   * - 2
+     - 9,064
+     - ``scan_in[2]``, the eight tiles, ``scan_out[2]``
+     - none
+     - pass
+   * - 3
+     - 9,072
+     - ``scan_in[3]``, the eight tiles, ``scan_out[3]``
+     - none
+     - pass
+   * - 4
+     - 7,456
+     - the top's ``clk`` flops
+     - none
+     - pass
+   * - 5
+     - 129
+     - the top's ``aclk`` flops
+     - inverts
+     - pass

@@ -20,3 +20,7 @@ tile-08,cmu_tile,6_final,69.5,0.0,10.7,0,0,12125.0,35061
 top-09,cmu,3_5_place_dp,-161.0,-400.3,-8.3,n/a,n/a,180133,46527
 top-09,cmu,4_1_cts,-46.5,-269.9,-88.0,n/a,n/a,180133,47480
 top-09,cmu,5_1_grt,n/a,n/a,n/a,288,n/a,180133,n/a
+top-10,cmu,3_5_place_dp,-36.7,-53.5,-8.5,n/a,n/a,180133,46746
+top-10,cmu,4_1_cts,31.7,n/a,-53.8,n/a,n/a,180133,47672
+top-10,cmu,5_1_grt,-22.9,-364.9,-30.2,0,n/a,180133,50079
+top-10,cmu,6_final,-91.0,-246.1,-60.3,0,0,180133,50079

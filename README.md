@@ -10,13 +10,19 @@ the northeast quarter of its bounding box.
 
 ![The routed tile partition (tile-08)](runs/tile-08-tile.png)
 
-The design is **not signed off**. The tile is routed to GDS, and its
-whole sign-off run in both modes passes every check but the record, whose
-figures are still those of the previous tile (tile-08). Its IR drop of
-0.41% lies within the tile's 0.5% share. The top is placed, has its clock tree and
-routes globally with no overflow (top-08), but misses timing after the
-clock tree and has not been routed in detail, so it has no GDS and no
-sign-off run of its layout. The RTL is not frozen.
+![The routed top (top-10), M2 to M7, with each tile drawn from its own GDS, whose M6 straps cover it at this scale](runs/top-10-top.png)
+
+The design is **not signed off**. The tile is routed to GDS and its whole
+sign-off run in both modes gives SIGNOFF PASS (tile-08, runs/signoff.csv).
+The top is routed to GDS for the first time (top-10) and has a full
+sign-off run in both modes, which fails: it misses setup by 91.0 ps on the
+core reset net and hold by 48.4 ps on `fft_ready`, its FFT port registers
+see the clock 109 ps from the mean, `power` and `ir` stop on a limit that
+names a macro the top holds only inside its tiles, and 941 registers are
+not proved against the RTL. Every miss stands in `signoff/pending` with its
+figure. The RTL is not frozen: the top's final report calls for one more
+change, a reset register for the spine's link and return stages
+(specification, RTL changes and the freeze).
 
 ## Targets and results
 
@@ -25,24 +31,27 @@ sign-off run of its layout. The RTL is not frozen.
 | Core clock, tile, routed at SS | 909 ps | setup +69.5 ps, hold +10.7 ps at FF | runs/tile-08, sign-off |
 | A stage at 869 ps, routed tile (DR-11) | met | +54.6 ps (+94.6 ps at 909 ps) | runs/tile-08 |
 | Core clock, tile, placed at SS | WNS no worse than -45 ps | +81.9 ps (+41.9 ps at 869 ps) | runs/tile-05 |
-| Core clock, top, placed at SS | WNS no worse than -45 ps | -40.4 ps | runs/top-08 |
-| Core clock, top, after the clock tree | 909 ps | setup -85.0 ps, hold -58.5 ps: open | runs/top-08 |
-| Top global route (DR-4) | no overflow in the channel and strip | 0 everywhere, router pins on the notch's south edge | runs/top-08 |
-| Tile sign-off, both modes | SIGNOFF PASS | 27 checks pass; the record fails, since `runs/signoff.csv` holds tile-07's figures | runs/tile-08 |
-| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% | tile 0.41% (VDD), 0.36% (VSS); top not run: open | runs/tile-08, `scripts/ir_budget.py` |
+| Core clock, top, placed at SS | WNS no worse than -45 ps | -36.7 ps | runs/top-10 |
+| Core clock, top, routed | 909 ps | setup -91.0 ps at SS, hold -48.4 ps at FF: open | runs/top-10, sign-off |
+| Top global route (DR-4) | no overflow in the channel and strip | 0 on every layer, router pins on the notch's south edge | runs/top-08, runs/top-10 |
+| Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/tile-08 (runs/tile-08-signoff.txt) |
+| Top sign-off, both modes | SIGNOFF PASS | not met: see runs/top-10-signoff.txt | runs/top-10 |
+| Port skew at the top | at most 45.5 ps | 109 ps (FFT registers at the band's west end): open | runs/top-10, sign-off |
+| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% | tile 0.41% (VDD), 0.36% (VSS); top: the sign-off check stops: open | runs/tile-08, runs/top-10, `scripts/ir_budget.py` |
 | Sustained import rate | 350 atoms per 1,000 cycles | 373 at 5 lanes | bench run `workload` |
 | Tile size | about 27,000 cells | 35,061 cells routed, 31,815 synthesized, at 5 lanes | runs/tile-08 |
-| Top size | about 16,000 cells | 43,721 placed cells | runs/top-08 |
+| Top size | about 16,000 cells | 42,983 synthesized, 50,079 instances routed (with taps, tree and repair buffers) | runs/top-10 |
 | Tile utilization | 52% | 55.0% routed | runs/tile-08 |
 | SLVT share | at most 32% of cells at each level | 0.2% in the routed tile (tile-07), 1.1% at the top after the clock tree | runs/tile-07, runs/top-08 |
-| Channel and strip width | at most 10 um | 9.984 um | runs/top-08 |
+| Channel and strip width | at most 10 um | 9.984 um | runs/top-10 |
 | Testbench | every run passes | 9 of 9 | `signoff run --only bench` |
-| Coverage | 90% of lines and branches | above 99% of lines and branches | `signoff run --only coverage` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed in doc/verification.rst | `signoff run --only mutants` |
 | Four-state reset | no unknown control output after reset | none, in three reset runs | `make fourstate` |
-| Scan shift | every chain shifts | the tile's four chains pass; the top's chains not run | `make scan-shift-tile` |
-| Flat timing | met at both corners | not run on a routed top | `make flat-timing` |
-| 1.15 GHz ECO, top DRC and LVS | see the specification | not run | |
+| Scan shift | every chain shifts | the tile's 4 chains and the top's 6 pass on the routed databases | `make scan-shift-top`, runs/top-10 |
+| Flat timing | met at both corners | inside the tiles met; the top's own misses as above; the tile view is 21.7 ps optimistic at tile inputs | `make flat-timing`, runs/top-10 |
+| Clock report | latency and skew at ports and tile pins | tile pins within 39.5 ps; clk port registers 441 to 591 ps | `make clock-report-top`, runs/top-10 |
+| 1.15 GHz ECO | see the specification | not run | |
 
 ## Using it
 
@@ -57,7 +66,8 @@ which the project needs but does not contain.
 | `make signoff` | Both levels from a clean checkout to GDS, both sign-off runs and the project's own checks (hours) |
 | `make synth-tile`, `make place-tile`, `make gds-tile` | Tile synthesis, placement through global placement, and the whole flow to GDS |
 | `make views-tile` | The routed tile's abstract and timing views, one corner a session |
-| `make synth-top`, `make place-top`, `make grt-top`, `make final-top` | The top on the tile's views, through placement, global routing or to GDS |
+| `make synth-top`, `make place-top`, `make grt-top`, `make final-top` | The top on the tile's views, through placement, global routing or to GDS, with the routed tile's GDS merged |
+| `make picture-routed-top` | The picture of the routed top from its GDS |
 | `make fourstate`, `make scan-shift-tile`, `make scan-shift-top` | The four-state reset run and the scan shift simulations |
 | `make flat-timing`, `make clock-report-tile`, `make clock-report-top` | Flat timing across the tiles, clock latency and skew |
 | `make floorplan-check`, `make floorplan-check-top` | The floorplan and scan targets of each level |
@@ -67,7 +77,10 @@ which the project needs but does not contain.
 
 Build results go to `build/`, which is never committed. Every miss of a
 sign-off run or of the project's own checks stands in `signoff/pending`
-with its figure. None of its rows is a fault of the command itself.
+with its figure. None of its rows is a fault of the command itself. The
+rows `cmu:power` and `cmu:ir` stand on a limit of the specification:
+the top's limits give a power for the bank macro, which the top holds
+only inside its hardened tiles, and the command stops both checks on it.
 
 ## Documents
 
