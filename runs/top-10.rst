@@ -144,7 +144,12 @@ done about it:
 - ``slack``, ``clocks`` and ``electrical`` (48 slew pins, two scan outputs
   without a port buffer): pending, as above.
 
-The second full run, after these changes, is in runs/top-10-signoff.txt.
+The second full run, after these changes, gave ``SIGNOFF OPEN``: 23 checks
+passed, among them ``structure``, ``gatesim``, ``lvs`` (7 of 7) and ``drc``
+(3 of 3, on 375 of the die's 1,872 windows), and every check that fails
+(``slack``, ``clocks``, ``electrical``, ``rtl``, ``power``, ``ir``,
+``record``) stands in ``signoff/pending``. Its lines are in
+runs/top-10-signoff.txt.
 
 Next
 ----

@@ -15,7 +15,7 @@ the northeast quarter of its bounding box.
 The design is **not signed off**. The tile is routed to GDS and its whole
 sign-off run in both modes gives SIGNOFF PASS (tile-08, runs/signoff.csv).
 The top is routed to GDS for the first time (top-10) and has a full
-sign-off run in both modes, which fails: it misses setup by 91.0 ps on the
+sign-off run in both modes, which is SIGNOFF OPEN with 23 checks passed: it misses setup by 91.0 ps on the
 core reset net and hold by 48.4 ps on `fft_ready`, its FFT port registers
 see the clock 109 ps from the mean, `power` and `ir` stop on a limit that
 names a macro the top holds only inside its tiles, and 941 registers are
@@ -35,7 +35,7 @@ change, a reset register for the spine's link and return stages
 | Core clock, top, routed | 909 ps | setup -91.0 ps at SS, hold -48.4 ps at FF: open | runs/top-10, sign-off |
 | Top global route (DR-4) | no overflow in the channel and strip | 0 on every layer, router pins on the notch's south edge | runs/top-08, runs/top-10 |
 | Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/tile-08 (runs/tile-08-signoff.txt) |
-| Top sign-off, both modes | SIGNOFF PASS | not met: see runs/top-10-signoff.txt | runs/top-10 |
+| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (lvs, drc, gatesim among them); slack, clocks, electrical, rtl, power, ir and record pending | runs/top-10 (runs/top-10-signoff.txt) |
 | Port skew at the top | at most 45.5 ps | 109 ps (FFT registers at the band's west end): open | runs/top-10, sign-off |
 | IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% | tile 0.41% (VDD), 0.36% (VSS); top: the sign-off check stops: open | runs/tile-08, runs/top-10, `scripts/ir_budget.py` |
 | Sustained import rate | 350 atoms per 1,000 cycles | 373 at 5 lanes | bench run `workload` |
