@@ -58,6 +58,27 @@ module cmu
   };
   localparam logic [TILES-1:0] TILE_EAST = 8'b1100_0000;
 
+  // first channel reset of each tile's link stages
+  function automatic int link_reset(int tile);
+    int first = 0;
+    for (int t = 0; t < tile; t++) begin
+      first += int'(TILE_STAGES[2*t +: 2]);
+    end
+    return first;
+  endfunction
+
+  // channel resets: the link stages, then the return stage, the drain
+  // stages, the band stage and the output FIFO
+  localparam int LINK_RESETS = link_reset(TILES);
+  localparam int RETURN_RESET = LINK_RESETS;
+  localparam int DRAIN_EAST_RESET = LINK_RESETS + 1;
+  localparam int DRAIN_CORNER_RESET = LINK_RESETS + 2;
+  localparam int DRAIN_WEST1_RESET = LINK_RESETS + 3;
+  localparam int DRAIN_WEST2_RESET = LINK_RESETS + 4;
+  localparam int DRAIN_BAND_RESET = LINK_RESETS + 5;
+  localparam int OUTPUT_RESET = LINK_RESETS + 6;
+  localparam int CHANNEL_RESETS = LINK_RESETS + 7;
+
   // dispatch queue depth, which covers the B-spline unit's latency at full rate
   localparam int DISPATCH_DEPTH = 6;
   localparam int OUTPUT_DEPTH = 16;
@@ -66,6 +87,7 @@ module cmu
   logic                 core_rst_n;
   logic                 rst_request_n;
   logic [TILES-1:0]     reset_tile_n;
+  logic [CHANNEL_RESETS-1:0] channel_rst_n;
 
   // register file
   logic                 enable;
@@ -134,6 +156,9 @@ module cmu
   logic                 west2_valid;
   logic                 west2_last;
   logic [63:0]          west2_word;
+  logic                 band_valid;
+  logic                 band_last;
+  logic [63:0]          band_word;
   logic                 space_return;
   logic                 last_arrived;
   logic                 collector_space_return;
@@ -153,12 +178,15 @@ module cmu
   logic [TILES-1:0]                  tile_sts_overflow;
   logic [TILE_CHAINS-1:0]            tile_scan [TILES + 1];
 
-  cmu_reset u_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .core_rst_n (core_rst_n),
-    .request_n  (rst_request_n),
-    .tile_rst_n (reset_tile_n)
+  cmu_reset #(
+    .CHANNEL_RESETS (CHANNEL_RESETS)
+  ) u_reset (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .core_rst_n    (core_rst_n),
+    .request_n     (rst_request_n),
+    .tile_rst_n    (reset_tile_n),
+    .channel_rst_n (channel_rst_n)
   );
 
   cmu_regfile u_regfile (
@@ -353,7 +381,7 @@ module cmu
         .WIDTH (6)
       ) u_stage (
         .clk      (clk),
-        .rst_n    (core_rst_n),
+        .rst_n    (channel_rst_n[link_reset(t) + s - 1]),
         .data_in  ({forward[s-1], backward[s]}),
         .data_out ({forward[s], backward[s-1]})
       );
@@ -538,7 +566,7 @@ module cmu
     .INPUTS (2)
   ) u_drain_east (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (channel_rst_n[DRAIN_EAST_RESET]),
     .in_valid  ({tile_drn_valid[7], tile_drn_valid[6]}),
     .in_last   ({tile_drn_last[7], tile_drn_last[6]}),
     .in_data   ({tile_drn_data[7], tile_drn_data[6]}),
@@ -551,7 +579,7 @@ module cmu
     .INPUTS (3)
   ) u_drain_corner (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (channel_rst_n[DRAIN_CORNER_RESET]),
     .in_valid  ({tile_drn_valid[5], tile_drn_valid[2], east_valid}),
     .in_last   ({tile_drn_last[5], tile_drn_last[2], east_last}),
     .in_data   ({tile_drn_data[5], tile_drn_data[2], east_word}),
@@ -564,7 +592,7 @@ module cmu
     .INPUTS (3)
   ) u_drain_west1 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (channel_rst_n[DRAIN_WEST1_RESET]),
     .in_valid  ({tile_drn_valid[4], tile_drn_valid[1], corner_valid}),
     .in_last   ({tile_drn_last[4], tile_drn_last[1], corner_last}),
     .in_data   ({tile_drn_data[4], tile_drn_data[1], corner_word}),
@@ -577,7 +605,7 @@ module cmu
     .INPUTS (3)
   ) u_drain_west2 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (channel_rst_n[DRAIN_WEST2_RESET]),
     .in_valid  ({tile_drn_valid[3], tile_drn_valid[0], west1_valid}),
     .in_last   ({tile_drn_last[3], tile_drn_last[0], west1_last}),
     .in_data   ({tile_drn_data[3], tile_drn_data[0], west1_word}),
@@ -586,14 +614,29 @@ module cmu
     .out_data  (west2_word)
   );
 
+  // Stage the drained words again in the north band, because the hop from
+  // the channel crosses a tile and the FIFO's write fans out along the band
+  cmu_drain_stage #(
+    .INPUTS (1)
+  ) u_drain_band (
+    .clk       (clk),
+    .rst_n     (channel_rst_n[DRAIN_BAND_RESET]),
+    .in_valid  (west2_valid),
+    .in_last   (west2_last),
+    .in_data   (west2_word),
+    .out_valid (band_valid),
+    .out_last  (band_last),
+    .out_data  (band_word)
+  );
+
   cmu_output_fifo #(
     .DEPTH (OUTPUT_DEPTH)
   ) u_output_fifo (
     .clk          (clk),
-    .rst_n        (core_rst_n),
-    .word_valid   (west2_valid),
-    .word_last    (west2_last),
-    .word_data    (west2_word),
+    .rst_n        (channel_rst_n[OUTPUT_RESET]),
+    .word_valid   (band_valid),
+    .word_last    (band_last),
+    .word_data    (band_word),
     .fft_valid    (fft_valid),
     .fft_data     (fft_data),
     .fft_last     (fft_last),
@@ -608,7 +651,7 @@ module cmu
     .WIDTH (2)
   ) u_return_stage (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (channel_rst_n[RETURN_RESET]),
     .data_in  ({last_arrived, space_return}),
     .data_out ({collector_last_arrived, collector_space_return})
   );

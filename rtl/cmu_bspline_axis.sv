@@ -24,11 +24,11 @@ module cmu_bspline_axis
 
   logic [11:0] s2_fraction;
   logic [23:0] s2_square;
-  logic [15:0] s2_cube_digit [4][2];
+  logic [3:0][1:0][15:0] s2_cube_digit;
 
   logic [11:0] s3_fraction;
   logic [23:0] s3_square;
-  logic [19:0] s3_cube_part [4];
+  logic [3:0][19:0] s3_cube_part;
 
   logic [11:0]         s4_fraction;
   logic [23:0]         s4_square;
@@ -79,9 +79,10 @@ module cmu_bspline_axis
   always_ff @(posedge clk) begin
     s3_fraction <= s2_fraction;
     s3_square <= s2_square;
-    for (int k = 0; k < 4; k++) begin
-      s3_cube_part[k] <= (20'(s2_cube_digit[k][1]) << 4) + 20'(s2_cube_digit[k][0]);
-    end
+    s3_cube_part[3] <= (20'(s2_cube_digit[3][1]) << 4) + 20'(s2_cube_digit[3][0]);
+    s3_cube_part[2] <= (20'(s2_cube_digit[2][1]) << 4) + 20'(s2_cube_digit[2][0]);
+    s3_cube_part[1] <= (20'(s2_cube_digit[1][1]) << 4) + 20'(s2_cube_digit[1][0]);
+    s3_cube_part[0] <= (20'(s2_cube_digit[0][1]) << 4) + 20'(s2_cube_digit[0][0]);
   end
 
   // Stage 4: f^3 = h^3 * 2^18 + 3*h^2*l * 2^12 + 3*h*l^2 * 2^6 + l^3, and the

@@ -29,8 +29,8 @@ module cmu_dispatch
 
   logic [TILES-1:0]           armed;
   logic [TILES-1:0]           credit_return;
-  logic [CREDIT_BITS-1:0]     credits [TILES];
-  logic [CREDIT_BITS-1:0]     credits_next [TILES];
+  logic [TILES-1:0][CREDIT_BITS-1:0] credits;
+  logic [TILES-1:0][CREDIT_BITS-1:0] credits_next;
   logic [TILES-1:0]           credit_ok;
 
   cmu_fifo #(

@@ -19,7 +19,7 @@ module cmu_fifo #(
   localparam int POINTER_BITS = $clog2(STORE_DEPTH);
   localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
 
-  logic [WIDTH-1:0]        entries [STORE_DEPTH];
+  logic [STORE_DEPTH-1:0][WIDTH-1:0] entries;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;

@@ -2,12 +2,15 @@
 
 module cmu_reset
   import cmu_pkg::*;
-(
-  input  logic             clk,
-  input  logic             rst_n,
-  output logic             core_rst_n,
-  output logic             request_n,
-  output logic [TILES-1:0] tile_rst_n
+#(
+  parameter int CHANNEL_RESETS = 1
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  output logic                      core_rst_n,
+  output logic                      request_n,
+  output logic [TILES-1:0]          tile_rst_n,
+  output logic [CHANNEL_RESETS-1:0] channel_rst_n
 );
 
   localparam int HOLD_CYCLES = 4;
@@ -50,6 +53,16 @@ module cmu_reset
       .clk           (clk),
       .release_reset (release_reset),
       .reset_n       (tile_rst_n[t])
+    );
+  end
+
+  // Register it again for each stage of the channel and the north band,
+  // whose reset net would otherwise cross the die from the core copy
+  for (genvar c = 0; c < CHANNEL_RESETS; c++) begin : g_channel
+    cmu_reset_register u_register (
+      .clk           (clk),
+      .release_reset (release_reset),
+      .reset_n       (channel_rst_n[c])
     );
   end
 
