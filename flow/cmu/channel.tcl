@@ -25,6 +25,7 @@ set sites [dict create \
   east_drain [list channel [expr {[lindex $column_x 4] + 20}] centre name] \
   east_near [list channel [expr {[lindex $column_x 4] + $tile_width / 2 + 4}] centre name] \
   east_far [list channel [expr {[lindex $column_x 5] + $tile_width / 2}] centre name] \
+  band_entry [list north [expr {[lindex $column_x 0] + $drain_x}] centre name] \
   fifo_head [list north 1 start name] \
   fifo_store [list north $fifo_store_x spread bit [expr {$notch_x - $margin}]]]
 
@@ -42,6 +43,7 @@ set unit_sites {
   {g_west[2].u_stage/*} west_far
   {g_link[*].g_stage[2].u_stage/*} west_far
   {u_drain_west2/*} drain_far
+  {u_drain_band/*} band_entry
   {g_west[1].u_stage/*} west_middle
   {g_link[*].g_stage[1].u_stage/*} west_middle
   {u_drain_west1/*} drain_middle
@@ -54,8 +56,21 @@ set unit_sites {
   {u_output_fifo/*} fifo_head
 }
 
+# Word width of the FIFO store, from the queue's output register. The
+# store is one packed vector, so its flops carry the flat index of each
+# bit, entry after entry.
+set store_width 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_output_fifo/u_queue/out_data\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bit]} {
+    set store_width [expr {max($store_width, $bit + 1)}]
+  }
+}
+if {!$store_width} {
+  utl::error FLW 928 "channel.tcl: no output register in the FIFO queue"
+}
+
 # Collect each site's registers with their sort keys: the pattern, then
-# the last bit index for a bit-ordered site, then the name
+# the bit index for a bit-ordered site, then the name
 set members [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
@@ -67,6 +82,7 @@ foreach inst [$block getInsts] {
       set bit 0
       if {[lindex [dict get $sites $site] 3] eq "bit"} {
         regexp {\[(\d+)\][^\[]*$} $name -> bit
+        set bit [expr {$bit % $store_width}]
       }
       dict lappend members $site [list [lsearch -exact $unit_sites $pattern] $bit $name $inst]
       break
