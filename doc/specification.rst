@@ -211,7 +211,11 @@ test enable on ``scan_en`` or ``test_mode``. The clock gates sit behind
 the wrapper ``cmu_clock_gate``.
 
 ``rst_n`` is synchronous because no ASAP7 scan flop has an asynchronous
-reset. Its behaviour is in the interface specification.
+reset. Its behaviour is in the interface specification. The core's reset
+is registered once for the shared logic, once for each tile and once for
+each stage in the channel and the north band (the link stages, the return
+stage, the drain stages and the output FIFO). All copies load the same
+release in the same cycle, so every unit leaves reset on the same edge.
 
 Levels
 ------
@@ -331,8 +335,9 @@ slot's north edge, the filter and B-spline unit below it, and the
 register file beside the AXI4-Lite pins on the south edge. The
 dispatcher and drain collector sit at the slot's northwest corner, at
 the inner corner. The spine and the drain chain run in the channel and
-strip, with registers at most 150 um apart, and the drain chain ends in
-the output FIFO in the north band. The FFT pins stand on the west edge
+strip, with registers at most 150 um apart. The drain chain's last stage
+in the channel hands its word across the northwestern tile to a band
+stage in the north band, directly above it, which feeds the output FIFO. The FFT pins stand on the west edge
 of the band, and the FIFO's head, pointers and output slice stand in a
 compact group beside them; only the queue's store spreads along the
 band, one bit after another, with each bit's entries together.
@@ -406,10 +411,10 @@ that margin can come from the threshold voltage.
 RTL changes and the freeze
 --------------------------
 
-The RTL is not frozen yet. The first full pass of both levels has called
-for five RTL changes, each by a line of a placement, global-route or
-final report. The first four are made; the fifth is not, and the freeze
-is declared with the commit that makes it.
+The RTL is frozen at commit ``c8f92bf``. The first full pass of both
+levels called for the changes below, each by a line of a placement,
+global-route, final or sign-off report. The last three are made together
+in the freeze commit.
 
 .. list-table::
    :header-rows: 1
@@ -436,16 +441,35 @@ is declared with the commit that makes it.
      - top-09 placement: ``fft_ready ->
        u_output_fifo/u_queue/out_data[62]``, -161.0 ps
      - ``41b9f6f``
-   * - The spine's link stages and the return stage take their
-       synchronous reset from a register beside them, as the tiles do
+   * - The link stages, the return stage, the drain stages and the output
+       FIFO take their synchronous reset from a register copy of their
+       own
      - top-10 final report: ``u_reset/u_core_register/reset_n ->
        u_return_stage/data_out[0]``, -91.0 ps, through about 600 um of
        reset net
-     - not made
+     - ``c8f92bf``
+   * - A band stage registers the drained word in the north band before
+       the output FIFO
+     - top-10 final report: ``u_drain_west2/out_data[59] ->
+       u_output_fifo/u_queue/out_data[59]``, -33.7 ps, across the
+       northwestern tile
+     - ``c8f92bf``
+   * - The dispatcher's credits, the FIFO store and the axis unit's cube
+       digits and parts are packed arrays, so that synthesis infers no
+       memory for them
+     - top-10 sign-off ``rtl``: 941 of 7,646 registers unproved, among
+       them ``u_dispatch.credits`` paired across tiles and 13 copies of
+       the FIFO read pointers with generated names
+     - ``c8f92bf``
+
+The band stage adds one cycle between the drain chain and the output
+FIFO. The drain credits count the FIFO's space, so a word in the band
+stage already holds its place, and the workload's throughput is
+unchanged at 373 atoms per kcycle.
 
 After the freeze an RTL change needs a reason from a report, a review or
 a failing test, named in its commit. The outlines and pins are fixed
-already: the tile is 77.76 by 162.0 um with its ports on the north edge
+with it: the tile is 77.76 by 162.0 um with its ports on the north edge
 and its supply pins on M6, and the top is the L of the floorplan section,
 514.704 by 352.032 um less the notch of 257.352 by 176.016 um, a die of
 135,894 um2, with the pin sides that its floorplan check enforces.

@@ -24,3 +24,8 @@ top-10,cmu,3_5_place_dp,-36.7,-53.5,-8.5,n/a,n/a,180133,46746
 top-10,cmu,4_1_cts,31.7,n/a,-53.8,n/a,n/a,180133,47672
 top-10,cmu,5_1_grt,-22.9,-364.9,-30.2,0,n/a,180133,50079
 top-10,cmu,6_final,-91.0,-246.1,-60.3,0,0,180133,50079
+top-11,cmu,3_5_place_dp,-42.9,-108.7,-12.5,n/a,n/a,180133,45908
+top-11,cmu,4_1_cts,36.2,n/a,-19.7,n/a,n/a,180133,46865
+top-11,cmu,5_1_grt,n/a,n/a,n/a,406,n/a,180133,n/a
+top-12,cmu,3_5_place_dp,-19.9,-169.7,-12.8,n/a,n/a,180133,46497
+top-12,cmu,4_1_cts,39.1,n/a,-9.7,n/a,n/a,180133,n/a
