@@ -276,7 +276,8 @@ Figures
    * - ``atoms_per_kcycle``
      - ``workload``
      - Accepted atoms times 1,000, divided by the cycles from the first
-       to the last accepted atom, both included. The target is 350.
+       to the last accepted atom, both included. The run fails below the
+       specification's 350, or below the value of ``+min_rate``.
    * - ``sorted_atoms_per_kcycle``
      - ``sorted``
      - The same for atoms sorted by space, reported only
@@ -302,6 +303,11 @@ cell ``ICGx1_ASAP7_75t_R`` kept outside the repository, for example in
        --top-module cmu_tb -o cmu_tb rtl/cmu_pkg.sv $(ls rtl/*.sv | grep -v _pkg) \
        model/fakeregfile_64x64.v ICG_MODEL.v tb/cmu_tb.sv
    obj_dir/cmu_tb +test=workload +period_ns=0.909
+
+The rate floor was seen to fail once. With ``+min_rate=400`` the
+``workload`` run measured 373 and ended with ``sustained rate 373
+atoms/kcycle is below 400`` and ``BENCH FAIL workload: 1 errors``, and at
+the default floor the same build passed.
 
 Four-state reset check
 ----------------------

@@ -9,6 +9,8 @@ cells = 32000
 # AXI4-Lite runs at half the core clock, from the same source and edge-aligned.
 related_clocks = [["clk", "aclk"]]
 
+# Static drop per rail. The bank macros stand inside the tiles, and each tile
+# counts here with the power of its own run, where 3 mW per macro is added.
 [limits]
 ir_drop_pct = 2.5
 
@@ -16,9 +18,6 @@ ir_drop_pct = 2.5
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
-
-[power]
-macro_mw.fakeregfile_64x64 = 3.0
 
 # Functional mode: core clock at 1.10 GHz, AXI4-Lite at half.
 [[timing.clock]]
@@ -73,3 +72,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_atoms_per_kcycle"
 min = 350
+
+# The L outline fixed at the RTL freeze: a bounding box of 514.704 by
+# 352.032 um, of which the router port takes the northeast quarter.
+[[goal]]
+figure = "die_area_um2"
+min = 181100
+max = 181300

@@ -30,3 +30,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# The partition outline fixed at the RTL freeze: 77.76 by 162.0 um, sized
+# for 52% utilization at 5 lanes.
+[[goal]]
+figure = "die_area_um2"
+min = 12590
+max = 12605

@@ -828,6 +828,9 @@ module cmu_tb;
     check_counters(what);
   endtask
 
+  // Sustained import rate of the workload run at 8 lanes, in atoms per 1000 cycles
+  int min_rate = 350;
+
   function automatic int atoms_per_kcycle();
     if (last_atom_cycle <= first_atom_cycle)
       return 0;
@@ -846,6 +849,11 @@ module cmu_tb;
     if (figure == "atoms_per_kcycle") begin
       $display("FIGURE window_start_ns %0d", longint'(first_atom_time));
       $display("FIGURE window_end_ns %0d", longint'(last_atom_time));
+
+      // Hold the sustained rate to the specification's floor
+      void'($value$plusargs("min_rate=%d", min_rate));
+      if (atoms_per_kcycle() < min_rate)
+        fail($sformatf("sustained rate %0d atoms/kcycle is below %0d", atoms_per_kcycle(), min_rate));
     end
   endtask
 
