@@ -13,13 +13,33 @@ set block [ord::get_db_block]
 # it serves, and the tiles' buses leave their pins straight into it.
 set drain_x [expr {0.75 * $tile_width}]
 
+# West and east ends of the tile's drn_data pins, from its LEF. The drain
+# stages over the tiles of columns 0 to 2 spread bit by bit over that span,
+# so that each tile's drain bus rises straight into its stage and only the
+# stage's own bus runs along the channel beside the spine. Packed east of
+# the pins, the corner stage drew both tiles' buses and its output across
+# the spine at x = 229 to 231 um, where top-11's global route overflowed.
+set drain_pins {}
+foreach mterm [$tile_master getMTerms] {
+  if {[string match {drn_data*} [$mterm getName]]} {
+    set box [$mterm getBBox]
+    lappend drain_pins [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
+  }
+}
+if {[llength $drain_pins] != 2 * 64} {
+  utl::error FLW 930 "channel.tcl: the tile has [expr {[llength $drain_pins] / 2}] drn_data pins, not 64"
+}
+set drain_pins [lsort -real $drain_pins]
+set drain_west [lindex $drain_pins 0]
+set drain_east [lindex $drain_pins end]
+
 # Start the FIFO store clear of the head's columns (about ten of them)
 set fifo_store_x 20
 set sites [dict create \
   dispatch [list channel [expr {$notch_x + 8}] centre name] \
-  corner [list channel [expr {[lindex $column_x 2] + $drain_x}] centre name] \
-  drain_middle [list channel [expr {[lindex $column_x 1] + $drain_x}] centre name] \
-  drain_far [list channel [expr {[lindex $column_x 0] + $drain_x}] centre name] \
+  corner [list channel [expr {[lindex $column_x 2] + $drain_west}] spread bit [expr {[lindex $column_x 2] + $drain_east}]] \
+  drain_middle [list channel [expr {[lindex $column_x 1] + $drain_west}] spread bit [expr {[lindex $column_x 1] + $drain_east}]] \
+  drain_far [list channel [expr {[lindex $column_x 0] + $drain_west}] spread bit [expr {[lindex $column_x 0] + $drain_east}]] \
   west_middle [list channel [expr {[lindex $column_x 1] + $tile_width / 2}] centre name] \
   west_far [list channel [expr {[lindex $column_x 0] + $tile_width / 2}] centre name] \
   east_drain [list channel [expr {[lindex $column_x 4] + 20}] centre name] \
