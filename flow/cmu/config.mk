@@ -52,7 +52,7 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/bumps.tcl
 
 # Scan: flops swapped after the floorplan, chains stitched after global placement
-export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(CMU_ROOT)/flow/scan_replace.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
@@ -81,4 +81,4 @@ export CMU_SDC = $(TOP_DIR)/cmu.sdc
 # delete them when the final report clears routing obstructions, and M8
 # and M9 need a resistance for the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
-export POST_FINAL_REPORT_TCL = $(TOP_DIR)/post_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(CMU_ROOT)/flow/final_report.tcl

@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] channel_release.tcl]
 
 # Stitch the top's scan chains by location
-source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 # Connect the supplies of cells that timing-driven placement added
 global_connect

@@ -43,11 +43,10 @@ export MACRO_PLACEMENT_TCL = $(TILE_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TILE_DIR)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(TILE_DIR)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(CMU_ROOT)/flow/scan_replace.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export TILE_HOOK_DIR = $(TILE_DIR)
 export POST_GLOBAL_PLACE_TCL = $(TILE_DIR)/post_global_place.tcl
 
 # Routing
@@ -72,5 +71,5 @@ export TILE_FLOW_SDC = $(TILE_DIR)/cmu_tile.sdc
 export SKIP_REPORT_METRICS = 1
 
 # Final report and layout
-export POST_FINAL_REPORT_TCL = $(TILE_DIR)/post_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(CMU_ROOT)/flow/final_report.tcl
 export GDS_ALLOW_EMPTY = fake.*

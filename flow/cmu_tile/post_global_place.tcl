@@ -1,7 +1,7 @@
 # Tile after global placement
 
 # Stitch the scan chains by location
-source $::env(TILE_HOOK_DIR)/scan_stitch.tcl
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 # Connect the supplies of cells that timing-driven placement added
 global_connect

@@ -1,9 +1,9 @@
-# cmu_tile scan flop replacement
+# Scan flop replacement
 
 # Replace every DFFHQN by the SDFH of the same drive and Vt. SE joins
-# scan_en now and SI stays open until the chains are stitched by location
-# after global placement. Neither cell has a reset pin, and both drive
-# only QN, so D, CLK and QN carry over unchanged.
+# scan_en now, and SI stays open until the chains are stitched by location
+# after global placement. Neither cell has a reset pin, and both drive only
+# QN, so D, CLK and QN carry over unchanged.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   }
   set new_master [$db findMaster "SDFHx${drive}_ASAP7_75t_${vt}"]
   if {$new_master eq "NULL"} {
-    utl::error FLW 921 "scan_replace.tcl: no SDFHx${drive}_ASAP7_75t_${vt} for [$inst getName]"
+    utl::error FLW 946 "scan_replace.tcl: no SDFHx${drive}_ASAP7_75t_${vt} for [$inst getName]"
   }
   set name [$inst getName]
   set module [$inst getModule]
@@ -38,13 +38,20 @@ foreach inst [$block getInsts] {
   incr replaced
 }
 
-set left 0
+# Count the flops left over. Every flop of the level must be on a chain.
+# The tile's clock gates are sequential cells too, but they hold no state
+# that scan must reach, so ICG cells are passed over.
+set left {}
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
-    incr left
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} {
+    continue
+  }
+  if {![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+    lappend left [$inst getName]
   }
 }
-if {$left} {
-  utl::error FLW 922 "scan_replace.tcl: $left flops without a scan twin remain"
+if {[llength $left]} {
+  utl::error FLW 942 "scan_replace.tcl: [llength $left] flops without a scan twin remain: [lrange $left 0 3]"
 }
 puts "scan_replace.tcl: $replaced flops replaced by SDFH"

@@ -1,5 +1,8 @@
 # cmu scan chains
 
+# Load the shared stitching procs
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
+
 # The tiles carry chains 0 to 3 in the RTL. The top's own flops form two
 # more, one for each clock, so that no chain crosses from clk to aclk and
 # none needs a lock-up latch: chain 4 holds the clk flops and chain 5 the
@@ -37,60 +40,6 @@ proc scan_clock_port {net} {
     set net [lindex $inputs 0]
   }
   return ""
-}
-
-# Find the net that a port reaches through its input buffer, if it has one
-proc scan_input_net {bterm} {
-  set net [$bterm getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set buffer [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]]} {
-      return [[$buffer findITerm Y] getNet]
-    }
-  }
-  return $net
-}
-
-# Find the input that carries a scan output, behind its buffer if it has one
-proc scan_output_sink {bterm} {
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      if {[string match BUF* [[$driver getMaster] getName]]} {
-        return [$driver findITerm A]
-      }
-    }
-  }
-  return $bterm
-}
-
-# Remove a tie cell that has lost its last load
-proc scan_drop_tie {net} {
-  if {$net eq "NULL"} {
-    return
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-  }
-  if {[llength [$net getBTerms]]} {
-    return
-  }
-  foreach iterm [$net getITerms] {
-    set tie [$iterm getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-    }
-  }
-  odb::dbNet_destroy $net
-}
-
-# Centre of a pin or an instance, in um
-proc scan_centre {box} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
 # Order flops by repeated nearest neighbour from a start point, searching
@@ -146,27 +95,23 @@ proc scan_order {flops start bin_size} {
 # Sort the top's scan flops by clock. Flops inside the tiles are not in
 # this database.
 set by_clock [dict create clk {} aclk {}]
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
+foreach flop [scan_flops] {
+  set inst [lindex $flop 0]
   set port [scan_clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $by_clock $port]} {
-    utl::error FLW 943 "scan_stitch.tcl: [$inst getName] is clocked from '$port', neither clk nor aclk"
+    utl::error FLW 943 "scan_chains.tcl: [$inst getName] is clocked from '$port', neither clk nor aclk"
   }
-  dict lappend by_clock $port [list $inst {*}[scan_centre [$inst getBBox]]]
+  dict lappend by_clock $port $flop
 }
 
-set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set chains {}
 foreach {chain clock} $chain_clocks {
   set flops [dict get $by_clock $clock]
   if {![llength $flops]} {
-    utl::error FLW 944 "scan_stitch.tcl: no $clock flop for chain $chain"
+    utl::error FLW 944 "scan_chains.tcl: no $clock flop for chain $chain"
   }
-  set in_port [$block findBTerm "scan_in\[$chain\]"]
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
-  set start [scan_centre [[lindex [$in_port getBPins] 0] getBBox]]
-  set finish [scan_centre [[lindex [$out_port getBPins] 0] getBBox]]
+  set start [scan_centre [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]]
+  set finish [scan_centre [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]]
 
   # End on the flop nearest scan_out, because that flop's output reaches
   # the pin in the functional mode as well
@@ -182,45 +127,8 @@ foreach {chain clock} $chain_clocks {
   }
   set walk [scan_order [lreplace $flops $last $last] $start $bin_size]
   lappend walk [lindex $flops $last]
-
-  # Tie each flop's SI to the output of the flop before it
-  set previous [scan_input_net $in_port]
-  lassign $start last_x last_y
-  set wire_length 0.0
-  set longest 0.0
-  foreach flop $walk {
-    lassign $flop inst x y
-    set scan_input [$inst findITerm SI]
-    if {[$scan_input getNet] ne "NULL"} {
-      utl::error FLW 945 "scan_stitch.tcl: [$inst getName] is already stitched"
-    }
-    $scan_input connect $previous
-    set previous [[$inst findITerm QN] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getId]"]
-      [$inst findITerm QN] connect $previous
-    }
-    set hop [expr {abs($x - $last_x) + abs($y - $last_y)}]
-    set wire_length [expr {$wire_length + $hop}]
-    set longest [expr {max($longest, $hop)}]
-    set last_x $x
-    set last_y $y
-  }
-
-  # Drive scan_out from the last flop in place of the RTL's constant
-  set sink [scan_output_sink $out_port]
-  set constant [$sink getNet]
-  $sink disconnect
-  $sink connect $previous
-  scan_drop_tie $constant
-
-  # Record the order. SDFH drives only QN, so every stage inverts.
-  set length [llength $walk]
-  puts $report "chain $chain clock $clock length $length inverted [expr {$length % 2}]"
-  foreach flop $walk {
-    puts $report "  [[lindex $flop 0] getName]"
-  }
-  puts [format "scan_stitch.tcl: chain %d on %s, %d flops, %.0f um between flops, longest hop %.1f um" \
-    $chain $clock $length $wire_length $longest]
+  lappend chains $chain $clock $walk
 }
-close $report
+
+# Connect the chains
+scan_stitch $chains

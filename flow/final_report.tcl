@@ -1,4 +1,4 @@
-# Tile final report
+# Final report
 
 # Annotate each corner with the extracted parasitics. One read_spef
 # without a corner leaves the fast corner's hold a few picoseconds off.
