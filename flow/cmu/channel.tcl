@@ -194,6 +194,6 @@ dict for {site entries} $members {
 }
 foreach site [dict keys $sites] {
   if {![dict exists $members $site]} {
-    utl::error FLW 928 "channel.tcl: no register for the site $site"
+    utl::error FLW 929 "channel.tcl: no register for the site $site"
   }
 }

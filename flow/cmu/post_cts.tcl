@@ -120,7 +120,7 @@ proc cmu_output {inst} {
       return $iterm
     }
   }
-  utl::error FLW 955 "post_cts.tcl: [$inst getName] has no output"
+  utl::error FLW 958 "post_cts.tcl: [$inst getName] has no output"
 }
 
 # Mean arrival in ps of each group of registers at both corners, and of
