@@ -108,3 +108,4 @@ clean:: clean-tile
 
 -include flow/cmu/cmu.mk
 -include flow/checks.mk
+-include flow/handoff.mk

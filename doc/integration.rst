@@ -1,89 +1,397 @@
-Integration notes
-=================
+Jekabpils-CMU integration
+=========================
 
-These notes tell you what the block needs from the chip around it and
-what it hands over. The ports and registers are in the interface
-specification (Jekabpils-CMU interface).
+The block that you place on the chip is ``cmu``, an L-shaped hard macro.
+It holds the shared logic and eight placed copies of the hardened tile
+``cmu_tile``, each with eight ``fakeregfile_64x64`` bank macros. The
+ports, formats and registers are in the interface specification
+(Jekabpils-CMU interface), and the structure, floorplan and budgets in
+the specification (Jekabpils-CMU specification). This guide gives what
+the block needs from the chip around it and what the hand-off contains.
 
-Clocks and reset
+The design is not signed off yet. The README's targets table gives the
+state of every target and the run that measured it.
+
+Outline and pins
 ----------------
+
+The block's bounding box is 514.704 by 352.032 um with its origin at the
+southwest corner. The northeast quarter of the box, 257.352 by
+176.016 um, is cut out for the node's router port, so the die is an L of
+135,894 um2. These figures are fixed by the specification (Floorplan, and
+RTL changes and the freeze). The block's database blocks the notch on
+every layer, and nothing of the block lies inside it.
+
+The tiles stand in two rows of 77.76 by 162.0 um partitions, with a
+channel between the rows, a strip along the notch's south edge and the
+shared logic in the slot at the west end of the southeastern row. The
+northern row is mirrored about x. Every pin sits on a track of its
+layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer, pitch
+   * - ``rtr_valid``, ``rtr_data[127:0]``, ``rtr_ready``
+     - The notch's south edge, which faces north, above the shared slot
+     - M5, 0.48 um
+   * - ``fft_ready``, ``fft_valid``, ``fft_last``, ``fft_data[63:0]``
+     - West edge, at the height of the north band
+     - M4, 0.096 um
+   * - ``axil_*``, ``clk``, ``aclk``, ``rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[5:4]``, ``scan_out[5:4]``
+     - South edge, below the shared slot
+     - M5, 0.48 um, with two free pitches on each side of a clock
+   * - ``scan_in[3:0]``
+     - South edge, below ``u_tile0``
+     - M5, 0.48 um
+   * - ``scan_out[3:0]``
+     - South edge, below ``u_tile7``
+     - M5, 0.48 um
+   * - ``VDD``, ``VSS``
+     - Bumps over the whole die (below)
+     - M9
+
+Every signal pin is 0.024 um wide and reaches 0.192 um into the die. The
+block routes signals on M2 to M7, with M7 vertical, and uses M8 and M9
+for its power grid. You must not route over the block on M1 to M9.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, and takes both from
+its own bumps on M9. The bumps are 4 um pads on a 20 um lattice centred
+on the die, VDD and VSS in a checkerboard, so each rail's bumps stand
+40 um apart along either axis and 28 um apart on the diagonal. Each pad
+sits on the nearest M9 strap of its rail and stays 6 um clear of the die
+edge and the notch. The lattice is written by ``flow/cmu/bumps.tcl``, and
+the same bumps are the sources of the drop analysis in
+``signoff/cmu.toml`` (``[power]``, three points along the strap under
+each pad), which lists the pads below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Grid
+   * - ``VDD``
+     - 175 pads
+     - M9 and M8 straps at 8 um pitch, M7 straps at 10.8 um, via stacks
+       to each tile's M6 pins, own grid to M1 in the slot and channels
+   * - ``VSS``
+     - 176 pads
+     - As ``VDD``
+
+Your bump plan must put a bump of the right rail on every pad. The
+specification's budget for static drop is 2.5% per rail, split as 0.5%
+inside the tile and 2.0% on the top, and its estimate of the power is
+about 192 mW in the 64 macros and 140 mW of logic at 1.10 GHz, with the
+logic at about 146 mW at 1.15 GHz. The tile's own drop was 0.41% on VDD
+and 0.36% on VSS (runs/tile-08). The top's drop from the bumps has not
+been computed, because the sign-off check stops on the bank macro's power
+limit (runs/top-10), so the bump array is not yet proved by analysis.
+
+The library corners are those of the ASAP7 standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Libraries
+     - Supply
+     - Temperature
+     - Used for
+   * - slow
+     - SS
+     - 0.63 V
+     - 100 C
+     - Setup, and hold
+   * - typical
+     - TT
+     - 0.70 V
+     - 25 C
+     - Power, slew at the clock pins, the tile's typical view
+   * - fast
+     - FF
+     - 0.77 V
+     - 0 C
+     - Hold, and setup
+
+Clocks
+------
 
 Drive ``clk`` and ``aclk`` from one source, with ``aclk`` at half the
 frequency and its rising edges aligned with those of ``clk``. The block
-times the two as related clocks, so their skew at the block's pins comes
-out of every path between them. ``rst_n`` is synchronous to ``clk``, and
-one ``clk`` cycle low is enough to reset the whole block. Keep
-``scan_en`` and ``test_mode`` at 0 in operation.
+times the two as related clocks with no exception, so their skew at the
+block's pins comes out of every path between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``, base revision
+     - ``func``, ECO revision
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 909 ps (1.10 GHz)
+     - 869 ps (1.15 GHz)
+     - 10 ns
+   * - ``aclk``
+     - ``aclk``
+     - 1,818 ps
+     - 1,738 ps
+     - 10 ns
+
+Every mode has 25 ps of setup and 8 ps of hold uncertainty and derates
+of 5% early and late on cells and nets. The clock trees inside the block
+are built and propagated, so the block presents each clock pin with its
+own insertion delay. The top balances each tile's clock pin to the top's
+registers with a buffer and a delay chain, and the tile's registers are
+balanced to the tile's clock pin.
+
+In runs/top-10 the mean latency of ``clk`` over all 7,585 registers of
+the top was 482.5 ps at the slow corner and 316.5 ps at the fast corner.
+The ``clk`` port registers ranged from 441.4 to 591.3 ps at the slow
+corner, and the ``aclk`` registers from 507.5 to 516.2 ps. The eight tile
+clock pins lay within 39.5 ps of each other at the slow corner and
+36.0 ps at the fast corner. These figures belong to the database before
+the RTL freeze. The latency and skew of the released database are given
+in the README's targets table.
 
 Port budgets
 ------------
 
-The block's constraints take the following share of each clock period
-outside the block, counted from the mean clock arrival at the block's
-registers. Your side of each link must fit in it.
+The constraints give the chip the following share of each period outside
+the block. Each budget counts from the mean clock arrival at the block's
+registers, not from the clock pin, so your launch and capture registers
+must be balanced to the block's insertion delay. Every input has a
+minimum delay of 0 from the same reference, so your side must hold each
+input at least until the reference edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Outside the block
+     - Outside the block, ``func``
+     - Outside the block, ``shift``
    * - ``rtr_*``
      - ``clk``
-     - 40% of 909 ps
+     - 40% of the period
+     - 50%
    * - ``fft_*``
      - ``clk``
-     - 50% of 909 ps
+     - 50% of the period
+     - 50%
    * - ``axil_*``
      - ``aclk``
-     - 45% of 1,818 ps
-   * - ``rst_n``, ``scan_*``, ``test_mode``
+     - 45% of the period
+     - 50%
+   * - ``rst_n``
      - ``clk``
+     - 50% of the period
+     - 50%
+   * - ``scan_en``, ``test_mode``, ``scan_in[4:0]``, ``scan_out[4:0]``
+     - ``clk``
+     - 50% of the period
+     - 50%
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``aclk``
+     - 50% of the period
      - 50%
 
 Every input is modelled as driven by ``BUFx4_ASAP7_75t_R`` and every
-output as loaded with 10 fF.
+output as loaded with 10 fF. The limits stand in
+``signoff/cmu.limits.toml`` and the constraints in ``flow/cmu/cmu.sdc``
+and ``flow/cmu/cmu_scan.sdc``. In mode ``func`` the constraints hold
+``scan_en`` and ``test_mode`` at 0, so no path from them is timed there.
 
-Floorplan
----------
-
-The block is an L: its bounding box less the northeast quarter, which
-your router port occupies. The router link's pins sit on the notch's
-south edge, the FFT link's on the west edge at the channel between the
-two rows of tiles, and AXI4-Lite, the clocks, reset and scan on the south
-edge. The block uses M1 to M7 for signals. M8 and M9 carry its power
-grid, which is fed from a regular bump array on M9.
-
-Views
+Reset
 -----
 
-``make views-tile`` writes the tile's abstract (LEF) and its slow, fast
-and typical timing models, one corner per OpenROAD session and without
-the ports' driving cell, under ``build/cmu_tile/views``. The views of the
-placed tile are estimates until the tile is routed. Figures that rest on
-the bank macro's typical-only Liberty view carry a 10% derate and are
-estimates as well.
+``rst_n`` is active low and synchronous to ``clk``. A register at the pin
+samples it, and it resets both clock domains and every tile. There is no
+reset of one domain alone. The internal reset stays asserted while
+``rst_n`` is low and for four more ``clk`` cycles, so a pulse of one
+cycle is enough. After every reset each tile clears its banks in 64
+cycles, and the router link accepts beats once ``STATUS.READY`` is 1 and
+``CTRL.ENABLE`` has been set. A reset in the middle of a step loses that
+step. The interface specification (Reset) gives the behaviour of every
+port through a reset.
 
-Flat timing
------------
+Scan
+----
+
+The block has full scan with six chains and two test inputs. Hold
+``scan_en`` and ``test_mode`` at 0 in operation. In mode ``shift`` both
+are 1, every clock gate is open and both clocks run at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Registers
+     - Flops in runs/top-10
+   * - 0 to 3
+     - ``clk``
+     - Chain ``k`` of ``u_tile0`` to ``u_tile7`` in index order
+     - 9,064, 9,072, 9,064 and 9,072
+   * - 4
+     - ``clk``
+     - The top's own ``clk`` registers
+     - 7,456
+   * - 5
+     - ``aclk``
+     - The top's ``aclk`` registers
+     - 129, inverting
+
+No chain crosses from one clock to the other, so none needs a lock-up
+latch. The chains are stitched after placement in the order of their
+flops' positions (``flow/cmu/scan_stitch.tcl``), so the order of the
+released database is written to ``scan_chains.txt`` in its results
+folder. A chain that inverts delivers the complement of what you shift
+in. The bank macros are written only while ``scan_en`` is 0 and are not
+in any chain, and after a shift you must reset the block, which clears
+them again. The chain lengths of the released database come from
+``make scan-shift-top``, which shifts a pattern through every chain.
+
+Typical-only macro view
+-----------------------
+
+The kit gives ``fakeregfile_64x64`` a single Liberty view, at the typical
+corner (``lib/NLDM/fakeregfile_64x64.lib`` of the ASAP7 platform).
+``flow/cmu_tile/config.mk`` adds it to both the slow and the fast library
+lists, and the constraints derate its arcs by 10% early and late. The
+following figures therefore rest on it and are estimates:
+
+* the setup and hold slack of every path that starts or ends at a macro
+  pin, at either corner, among them the A-stage slack of runs/tile-08
+  (94.6 ps at 909 ps, 54.6 ps at 869 ps), and
+* the tile's worst slack wherever its worst path touches a macro, and
+  the flat timing inside the tiles.
+
+Every tile port is registered at its pin, so no arc of the tile's
+Liberty views passes through a macro, and the top's own timing does not
+rest on the typical-only view. The macros have no layout, so the GDS
+holds each of them as an empty cell. You must merge the memory's own
+layout before any chip-level DRC or LVS.
+
+Revisions
+---------
+
+Both revisions are delivered, because the 1.15 GHz bin waits for the
+package's thermal qualification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core clock
+     - Database
+   * - ``base``
+     - 1.10 GHz (909 ps)
+     - The frozen design, built by the flow from the frozen RTL
+   * - ``eco``
+     - 1.15 GHz (869 ps)
+     - The routed ``base`` databases after the timing ECO of ``eco/``,
+       the flow variant ``eco`` in the same work folders
+
+The ECO may resize, swap the threshold voltage of, buffer and move cells
+on at most 5% of each level's instances over all its rounds. Logic,
+macro placement, pins, the power grid and the clock-tree topology stay
+as frozen, so the outline, pins, bumps, chains and budgets above hold
+for both revisions, and every round is proved equivalent to the frozen
+netlist. The port budgets are shares of the period, so they shrink with
+it. The ECO's share of touched instances and its sign-off figures are
+given in the README's targets table.
+
+Hand-off
+--------
+
+``make handoff`` writes both revisions into ``build/handoff``, one
+folder each. It reads the routed databases of the tile and the top from
+the work folders ``TILE_WORK`` and ``TOP_WORK`` (``build/cmu_tile`` and
+``build/cmu`` by default), and writes its logs to
+``build/handoff/logs/REVISION``. ``make handoff-base`` and
+``make handoff-eco`` write one revision.
+
+.. code-block:: text
+
+   build/handoff/REVISION/
+       SHA256SUMS
+       cmu_tile/
+           cmu_tile.gds
+           cmu_tile.lef
+           cmu_tile_slow.lib  cmu_tile_typical.lib  cmu_tile_fast.lib
+           cmu_tile.v
+           cmu_tile.spef
+           cmu_tile_func.sdc  cmu_tile_shift.sdc
+       cmu/
+           cmu.gds
+           cmu.v
+           cmu.spef
+           cmu_func.sdc  cmu_shift.sdc
+       eco/                 (ECO revision only)
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - The level's final layout. The top's contains the routed tile's
+       layout in each of its eight copies.
+   * - ``cmu_tile.lef``
+     - The tile's abstract, with its occupied layers bloated
+   * - ``cmu_tile_CORNER.lib``
+     - The tile's timing model at each corner, each written in an
+       OpenROAD session of its own from the routed tile and its
+       parasitics, in mode ``func`` and without the ports' driving cell
+   * - ``LEVEL.v``
+     - The final netlist, written from the final database without fill,
+       tap and decap cells and without supply connections
+   * - ``LEVEL.spef``
+     - The parasitics, extracted from the final database with the
+       platform's rules
+   * - ``LEVEL_MODE.sdc``
+     - The constraints of each mode as sign-off reads them, written out
+       after they were read on the routed database with its parasitics,
+       so that each budget's reference register is named
+   * - ``eco/``
+     - A copy of the ECO scripts
+   * - ``SHA256SUMS``
+     - Checksums of every file of the revision
+
+ASAP7 has one set of extraction rules, which the flow's final report and
+sign-off both read at every corner, so one SPEF of each level serves the
+slow, typical and fast corners alike. The SDC files are complete in
+themselves and need none of the project's scripts. Their budgets name a
+register of the level as the reference pin, so they fit only the
+database of the same revision.
+
+Each revision starts from an empty folder and stops at its first missing
+input or failed session, with a line that starts with ``handoff: FAIL``
+or with the failing tool's error. ``SHA256SUMS`` is written last, so a
+revision folder without it is incomplete. The ECO revision fails in the
+same way when its databases or ``eco/`` are missing, so ``make handoff``
+fails until the ECO has been run on both levels. The base revision has
+been written from the databases of tile-08 and top-10, and the ECO
+revision has not been written.
+
+Checking the integration
+------------------------
 
 The top's sign-off times each tile copy by the tile's Liberty view, so it
-leaves out the paths inside the tiles and any difference between the view
-and the tile's own clock tree under the top's clock. Flat timing closes
-that gap. You run it with::
-
-   make -f flow/checks.mk flat-timing
-
-It reads the final netlist and the extracted parasitics that the sign-off
-runs of the two levels leave in their output folders (``layout/final.v``,
-``parasitics/SS.spef`` and ``parasitics/FF.spef``), links ``cmu`` with
-all eight copies of the tile netlist, and reads each copy's parasitics
-under its instance path. The top's SDC is read in mode ``func``, together
-with the scan SDC, and the clocks are propagated. The port budgets count
-from the mean clock arrival at the top's own registers, as at the top's
-sign-off. The same top is then timed with the tile's slow and fast
-Liberty views, and a table compares the two views. Every view and corner
-runs in an OpenSTA session of its own.
+leaves out the paths inside the tiles. ``make flat-timing`` times the top
+flat, with every tile's netlist and parasitics under its instance, and
+compares the result with the same top on the tile's views. It reads the
+sign-off outputs of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -103,257 +411,30 @@ runs in an OpenSTA session of its own.
    * - ``FLAT_WORK``
      - ``build/checks/flat``
      - Logs, figures and lists of unconstrained endpoints
-   * - ``TIMING_THREADS``
-     - 2
-     - Threads of each session
 
-The target fails on negative setup or hold slack in the flat view at
-either corner, on a missing input, on a loaded net without parasitics,
-on a tile copy that is not linked to its netlist, on a cell without a
-Liberty view other than the physical-only cells, on an endpoint that
-check_setup finds unconstrained in the flat view but not in the abstract
-one, and on any OpenSTA error. The comparison table gives, for each
-corner and view, the worst setup and hold slack overall, through the
-tiles' inputs, through the tiles' outputs and at the top's registers.
+In runs/top-10 the tile's view was optimistic at the tile inputs by
+21.7 ps of setup at the slow corner and 2.0 ps of hold at the fast
+corner, against the flat netlists. Leave that much margin at the tile
+boundary when you time the top on the tile's views.
 
-The logs, figures and lists of unconstrained endpoints go to
-``FLAT_WORK``. The top has not been routed yet, so the figures below come
-from the routed tile's sign-off data (``final.v``, ``SS.spef`` and
-``FF.spef``) and the top's database after clock tree synthesis
-(``4_cts.odb``), written out as a netlist with placement parasitics. The
-top was built on that tile's views, which are also the abstract view
-here. The tile has been routed again since. Every net across the tile boundary
-carried parasitics, and neither view had an unconstrained endpoint. The
-target failed on the top's own slack, which is the same in both views.
+``make clock-report-top`` reports the latency of each clock at the
+top's port registers and at every register, and the arrival of ``clk``
+at each tile's pin. ``make scan-shift-top`` shifts a pattern through
+every chain of the routed top.
 
-.. list-table::
-   :header-rows: 1
+What was not checked
+--------------------
 
-   * - Slack (ps)
-     - Slow, flat
-     - Slow, abstract
-     - Fast, flat
-     - Fast, abstract
-   * - Setup WNS
-     - -162.6
-     - -162.6
-     - 16.0
-     - 16.0
-   * - Hold WNS
-     - -118.5
-     - -118.5
-     - -183.7
-     - -183.7
-   * - Tile inputs, setup
-     - -134.9
-     - -138.7
-     - 60.0
-     - 70.1
-   * - Tile inputs, hold
-     - 88.9
-     - 151.3
-     - -6.8
-     - 25.8
-   * - Tile outputs, setup
-     - 21.0
-     - 53.4
-     - 188.6
-     - 190.4
-   * - Tile outputs, hold
-     - -29.4
-     - -29.6
-     - -48.7
-     - -45.2
-   * - Top registers, setup
-     - -162.6
-     - -162.6
-     - 16.0
-     - 16.0
-   * - Top registers, hold
-     - -118.5
-     - -118.5
-     - -183.7
-     - -183.7
-
-The abstract view reads hold at the tile inputs 62 ps better than flat
-timing at the slow corner and 33 ps better at the fast corner, where it
-hides a violation. The worst such path ends at ``drn_credit_q`` in
-``u_tile5``. The top's clock net reaches ``u_tile5/clk`` over 137 ps of
-wire at the slow corner, and the stage from the top's last clock buffer
-to the tile's first one takes 212 ps. The view was written with an ideal
-edge at the clock pin and doesn't see that stage.
-
-Hold inside the tiles is also worse than in the tile's own timing
-(15.1 ps at the slow corner, -0.9 ps at the fast corner). Flat timing
-gives -18.5 ps and -31.8 ps, both in ``u_tile0``. At the fast corner the
-worst path runs from ``u_lanes/s2_row_product[46]`` to the scan input of
-``drn_data[2]``. The tile's ``clk`` pin feeds two roots, ``clkbuf_0_clk``
-for the clock gates and ``delaybuf_5_clk`` for the registers, so the
-last point that the two branches share is the top's buffer ahead of the
-pin. The 5% early and late derates on the long net between that buffer
-and the two roots therefore come out of every hold path between the
-gated and the free registers. The worst setup through the tile inputs is a scan path from
-``scan_in[1]`` into ``u_tile0``, timed at the functional period.
-
-Clock latency and skew
-----------------------
-
-Two reports give the clock latency at each level from a database after
-clock tree synthesis::
-
-   make -f flow/checks.mk clock-report-tile
-   make -f flow/checks.mk clock-report-top
-
-By default they read the ``4_cts.odb`` of each level with placement
-parasitics. Set ``CLOCK_TILE_ODB`` and ``CLOCK_TILE_SPEF`` (or
-``CLOCK_TOP_ODB`` and ``CLOCK_TOP_SPEF``) to report a routed database
-with its extracted parasitics. The top's report reads the tile's views
-from ``build/cmu_tile/views``, and ``CLOCK_TILE_VIEWS`` names others,
-which should be those that the top was built on. Both corners are loaded
-in one OpenROAD session, and the functional mode of the level's own SDC
-is read. The latency of a register is the mean of the early and late
-arrival of the rising clock edge at its clock pin, which is how the port
-budgets count it.
-
-For each clock, the reports give the latency at the port registers, whose
-D input is reached from an input port or whose Q output reaches an output
-port, and at every register. The bank macros are left out. The top's
-report adds the arrival of ``clk`` at each tile's clock pin with its
-spread over the eight copies, and the latency of ``aclk`` at the register
-file against that of ``clk`` at the registers that exchange paths with
-it. A report fails when the database can't be read, when one net drives
-more than 100 register clock pins (no tree was built), or when no
-registers are found, or none on the ports of some clock.
-
-The logs go to ``build/checks/clock``. The tile's figures below
-came from its latest build, after clock tree synthesis
-(``4_cts.odb`` with placement parasitics) and after routing
-(``6_final.odb`` with ``6_final.spef``). The spread is the difference
-between the latest and the earliest register of a group.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Registers
-     - Database
-     - Slow mean (ps)
-     - Slow spread (ps)
-     - Fast mean (ps)
-     - Fast spread (ps)
-   * - From inputs (171)
-     - ``4_cts``
-     - 306.7
-     - 17.5
-     - 193.2
-     - 21.0
-   * - To outputs (72)
-     - ``4_cts``
-     - 304.6
-     - 17.4
-     - 190.6
-     - 20.4
-   * - All (4,534)
-     - ``4_cts``
-     - 329.9
-     - 66.8
-     - 213.4
-     - 55.6
-   * - From inputs (171)
-     - ``6_final``
-     - 283.6
-     - 12.3
-     - 173.2
-     - 13.3
-   * - To outputs (72)
-     - ``6_final``
-     - 281.8
-     - 11.2
-     - 171.2
-     - 11.8
-   * - All (4,534)
-     - ``6_final``
-     - 280.9
-     - 53.6
-     - 170.7
-     - 34.8
-
-The top's figures came from its first database after clock tree
-synthesis (``4_cts.odb``, placement parasitics), read with the tile views
-that it was built on, those of the routed tile.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Registers
-     - Slow mean (ps)
-     - Slow spread (ps)
-     - Fast mean (ps)
-     - Fast spread (ps)
-   * - ``clk`` from inputs (171)
-     - 764.0
-     - 240.8
-     - 556.0
-     - 247.9
-   * - ``clk`` to outputs (68)
-     - 835.0
-     - 214.7
-     - 623.3
-     - 223.7
-   * - ``aclk`` from inputs (78)
-     - 609.0
-     - 11.4
-     - 358.3
-     - 10.4
-   * - ``aclk`` to outputs (39)
-     - 606.5
-     - 8.7
-     - 356.2
-     - 8.7
-   * - All (7,567)
-     - 698.2
-     - 295.8
-     - 491.5
-     - 344.6
-
-The arrival of ``clk`` at the tile pins, early and late:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - Slow (ps)
-     - Fast (ps)
-   * - ``u_tile0/clk``
-     - 383.6, 434.4
-     - 330.8, 372.5
-   * - ``u_tile1/clk``
-     - 303.6, 345.9
-     - 249.6, 282.8
-   * - ``u_tile2/clk``
-     - 342.1, 388.4
-     - 282.6, 319.2
-   * - ``u_tile3/clk``
-     - 380.3, 430.7
-     - 327.3, 368.7
-   * - ``u_tile4/clk``
-     - 308.7, 351.6
-     - 254.8, 288.5
-   * - ``u_tile5/clk``
-     - 342.1, 388.4
-     - 282.6, 319.2
-   * - ``u_tile6/clk``
-     - 279.9, 319.7
-     - 220.6, 250.7
-   * - ``u_tile7/clk``
-     - 323.3, 367.6
-     - 263.3, 297.9
-
-The mean arrival runs from 300 ps (``u_tile6``) to 409 ps (``u_tile0``)
-at the slow corner, a spread of 109 ps, and the spread is 116 ps at the
-fast corner. At the register
-file, ``clk`` arrives later than ``aclk`` by 70 ps at the slow corner
-and by 113 ps at the fast corner, taken between the mean over the 129
-``aclk`` registers and that over the 265 ``clk`` registers that exchange
-paths with them. Note that the spread at the ``clk`` port registers is
-about twenty times that of the tile, and the port budgets count from the
-mean arrival, so the spread comes out of them.
+* The top is not signed off. Its misses stand in ``signoff/pending``
+  with their figures.
+* The top's static drop has not been computed, so the bump array has
+  been checked only against the specification's spacing, not by
+  analysis.
+* Timing through the bank macros rests on the typical-only view (above).
+* The extraction has one set of rules, so no RC corner is analysed
+  beyond it.
+* The sign-off has no crosstalk, electromigration or dynamic-drop
+  analysis, and none was run.
+* In runs/top-10 the top's DRC covered 375 of the die's 1,872 windows.
+* The hand-off has no abstract or timing model of the top itself.
+* The ECO revision has not been built.

@@ -75,6 +75,8 @@ which the project needs but does not contain.
 | `make views-tile` | The routed tile's abstract and timing views, one corner a session |
 | `make synth-top`, `make place-top`, `make grt-top`, `make final-top` | The top on the tile's views, through placement, global routing or to GDS, with the routed tile's GDS merged |
 | `make picture-routed-top` | The picture of the routed top from its GDS |
+| `make picture-small-tile`, `make picture-small-top` | Small pictures of each level from its GDS: macros, cells and channels without the power grid |
+| `make handoff` | Both revisions' GDS, tile abstract and timing views, netlists, SPEF and SDC by mode, and the ECO scripts, under `build/handoff` |
 | `make fourstate`, `make scan-shift-tile`, `make scan-shift-top` | The four-state reset run and the scan shift simulations |
 | `make flat-timing`, `make clock-report-tile`, `make clock-report-top` | Flat timing across the tiles, clock latency and skew |
 | `make floorplan-check`, `make floorplan-check-top` | The floorplan and scan targets of each level |
@@ -94,5 +96,6 @@ only inside its hardened tiles, and the command stops both checks on it.
 - `doc/specification.rst`: structure, pipelines, clocks, floorplan and budgets
 - `doc/interface.rst`: ports, formats, registers and the outcome where requests meet
 - `doc/verification.rst`: the reference model, the testbench and its runs
+- `doc/integration.rst`: outline, pins, supplies, clocks, budgets, reset and scan for chip integration, and the hand-off
 - `doc/design_review.rst`: the faults found in the plan and what covers them
 - `runs/`: the table of runs and a record of each run that decided something
