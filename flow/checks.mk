@@ -112,3 +112,16 @@ clock-report-top:
 	  CLOCK_FAST_LIBS="$$($(call flow_libs,$(TOP_CONFIG_MK),FAST,TILE_VIEWS=$(CLOCK_TILE_VIEWS)))" \
 	  openroad -threads $(TIMING_THREADS) -no_init -no_splash -exit scripts/clock_report.tcl \
 	  2>&1 | tee $(CLOCK_WORK)/cmu.log
+
+# Setup endpoints within 40 ps of zero at the slow corner, the load of the
+# raised clock's timing ECO
+
+.PHONY: near-critical-tile near-critical-top
+
+near-critical-tile:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG_MK) WORK_HOME=$(CURDIR)/build/cmu_tile NUM_CORES=2 \
+	  run RUN_SCRIPT=$(CURDIR)/flow/near_critical.tcl RUN_LOG_NAME_STEM=near_critical
+
+near-critical-top:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG_MK) WORK_HOME=$(CURDIR)/build/cmu NUM_CORES=2 \
+	  run RUN_SCRIPT=$(CURDIR)/flow/near_critical.tcl RUN_LOG_NAME_STEM=near_critical

@@ -1,18 +1,18 @@
 name,figure,value
 cmu_tile,bench_atoms_per_kcycle,373
-cmu_tile,bench_cycles,12495
+cmu_tile,bench_cycles,12533
 cmu_tile,bench_sorted_atoms_per_kcycle,90
 cmu_tile,bench_window_end_ns,7385
 cmu_tile,bench_window_start_ns,86
-cmu_tile,cell_area_um2,4746.9
+cmu_tile,cell_area_um2,4763.27
 cmu_tile,core_area_um2,12125
 cmu_tile,die_area_um2,12597.1
 cmu_tile,excepted_endpoints,0
 cmu_tile,exceptions,2
-cmu_tile,hold_slack_ns,0.010721
+cmu_tile,hold_slack_ns,0.010433
 cmu_tile,period_ns,0.909
-cmu_tile,power_mw,54.253
-cmu_tile,setup_slack_ns,0.069456
-cmu_tile,synth_cells,31815
+cmu_tile,power_mw,54.2126
+cmu_tile,setup_slack_ns,0.068848
+cmu_tile,synth_cells,31781
 cmu_tile,timed_endpoints,19456
-cmu_tile,wire_length_um,161413
+cmu_tile,wire_length_um,162817
