@@ -69,8 +69,26 @@ No setup endpoint lies within 40 ps of zero at SS, so at 869 ps the tile
 meets setup as routed. Its timing ECO has only hold and the checks of the
 raised clock to show.
 
-Not run
--------
+Own checks
+----------
 
-Flat timing, the scan shift and the clock report of this tile are run
-with the top that is built on its views (runs/top-13).
+Each ran on this run's final database and extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift-tile``
+     - PASS, 4 chains (4,534 scan flops)
+   * - ``make clock-report-tile``
+     - PASS. Port registers at 277.4 to 292.7 ps at SS (spread 12.8 ps
+       from inputs, 9.6 ps to outputs), all 4,534 registers 265.2 to
+       311.5 ps
+   * - ``make slvt-tile`` on the final database
+     - 0.2% SLVT (67 of 35,408 cells), limit 32%
+   * - ``make floorplan-check``
+     - all passed, 4,534 of 4,534 scan flops on the chains
+
+Flat timing across the hierarchy runs with the top that is built on this
+tile's views (runs/top-13).
