@@ -121,7 +121,9 @@ the test or run that covers the fault and whether it has run.
      - The tile's worst A-stage path at 0.869 ns and 0.909 ns: +41.9 ps
        and +81.9 ps after global placement (runs/tile-05), +58.0 ps and
        +98.0 ps routed with extracted parasitics (runs/tile-07), +54.6 ps
-       and +94.6 ps in runs/tile-08.
+       and +94.6 ps in runs/tile-08, and +49.8 ps and +89.8 ps on the
+       frozen RTL in runs/tile-09, whose whole tile meets 869 ps with
+       +28.8 ps of setup.
    * - R2-1
      - Both limits files accept 2.5% of drop, so a tile at 1.0% and a
        top at 2.0% each pass while the cells see 3.0%. A grid that just
