@@ -107,4 +107,5 @@ clean-tile:
 clean:: clean-tile
 
 -include flow/cmu/cmu.mk
+-include flow/eco.mk
 -include flow/checks.mk

@@ -1,0 +1,146 @@
+# cmu_tile timing ECO
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Read the frozen tile with its extracted parasitics at each corner
+set start $::env(ECO_START)
+read_db $start/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $start/6_final.spef
+}
+
+# Time it against the built tree at the raised clock
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+puts "eco: $start/6_final.odb, period [get_property [get_clocks clk] period] ps"
+
+proc report_eco_slack {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
+# Measure the frozen tile
+report_eco_slack before
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set repair_args {}
+if {$setup_worst < $setup_margin} {
+  lappend repair_args -setup
+}
+if {$hold_worst < $hold_margin} {
+  lappend repair_args -hold
+}
+puts [format "eco: worst setup %.1f ps against a margin of %s, worst hold %.1f ps against %s" \
+  $setup_worst $setup_margin $hold_worst $hold_margin]
+
+set block [ord::get_db_block]
+if {![llength $repair_args]} {
+  puts "eco: no repair needed, the frozen database is written unchanged"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# Record every cell of the frozen tile
+remove_fillers
+set frozen [dict create]
+foreach inst [$block getInsts] {
+  dict set frozen [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair on the frozen routes. Changed nets are routed again globally as
+# the repair goes, so its estimates follow the new cells.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_timing {*}$repair_args -setup_margin $setup_margin -hold_margin $hold_margin \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+report_eco_slack repaired
+
+# Sort the cells into untouched, resized and added
+set touched [dict create]
+set resized 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $frozen $name]} {
+    dict set touched $name $inst
+    incr added
+  } elseif {[dict get $frozen $name] ne [[$inst getMaster] getName]} {
+    dict set touched $name $inst
+    incr resized
+  }
+}
+set removed [expr {[dict size $frozen] + $added - [llength [$block getInsts]]}]
+puts "eco: $added cells added, $resized resized, $removed removed"
+
+# Legalize the touched cells alone. Every other cell is locked while the
+# placer runs, because it would otherwise shift neighbours off their routes.
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $touched [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net of a touched cell, so that they are routed again
+set nets [dict create]
+dict for {name inst} $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Route in detail with the flow's settings
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_args [concat $route_args -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log]
+detailed_route {*}$route_args
+
+# Mend antennas that the new wires bring
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 950 "cmu_tile_eco.tcl: nets are left unrouted"
+}
+
+# Fill and connect the new cells to the grid
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Write the ECO variant for the final report and the GDS
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,43 @@
+# Timing ECO at 1.15 GHz
+
+# The tile's ECO works on the frozen tile's routed database and writes the
+# flow variant eco beside it, so that the frozen build stays as it is.
+ECO_VARIANT ?= eco
+ECO_TILE_SDC := $(CURDIR)/eco/cmu_tile_eco.sdc
+ECO_TILE_RESULTS = $(TILE_WORK)/results/asap7/cmu_tile/$(ECO_VARIANT)
+ECO_TILE_FLOW = $(TILE_FLOW) FLOW_VARIANT=$(ECO_VARIANT) ECO_SDC=$(ECO_TILE_SDC)
+
+# Repair only below these slacks in ps, at either corner. Hold keeps 8 ps
+# because flat timing at the top reads hold inside the tile 4 to 6 ps worse.
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 8
+
+# Fill cells are left out of the share of touched instances
+ECO_FILL := 'FILLER*' 'DECAP*'
+
+.PHONY: eco-tile eco-share-tile eco-timing-tile
+
+# Build the frozen tile only where its database is missing
+$(TILE_RESULTS)/6_final.odb:
+	$(MAKE) gds-tile
+
+eco-tile: $(TILE_RESULTS)/6_final.odb
+	$(ECO_TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/cmu_tile_eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_START=$(TILE_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ECO_TILE_FLOW) do-6_report
+	$(ECO_TILE_FLOW) do-gds
+	cp $(ECO_TILE_RESULTS)/6_1_fill.sdc $(ECO_TILE_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory eco-share-tile eco-timing-tile
+
+# Share of the frozen tile's instances that the ECO touched
+eco-share-tile:
+	python3 scripts/eco_share.py $(TILE_RESULTS)/6_final.def $(ECO_TILE_RESULTS)/6_final.def --fill $(ECO_FILL)
+
+# Functional timing of the frozen and the ECO tile at 1.15 GHz, with
+# their extracted parasitics
+eco-timing-tile:
+	for variant in base $(ECO_VARIANT); do \
+	  $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cmu_tile/report_timing.tcl RUN_LOG_NAME_STEM=report_timing_$$variant \
+	    FLOW_VARIANT=$(ECO_VARIANT) REPORT_ODB=$(TILE_WORK)/results/asap7/cmu_tile/$$variant/6_final.odb \
+	    REPORT_SPEF=$(TILE_WORK)/results/asap7/cmu_tile/$$variant/6_final.spef SDC_FILE=$(ECO_TILE_SDC) || exit 1; \
+	done
