@@ -15,7 +15,7 @@ ECO_HOLD_MARGIN ?= 8
 # Fill cells are left out of the share of touched instances
 ECO_FILL := 'FILLER*' 'DECAP*'
 
-.PHONY: eco-tile eco-share-tile eco-timing-tile
+.PHONY: eco-tile eco-share-tile eco-slvt-tile eco-timing-tile eco-views-tile
 
 # Build the frozen tile only where its database is missing
 $(TILE_RESULTS)/6_final.odb:
@@ -27,11 +27,16 @@ eco-tile: $(TILE_RESULTS)/6_final.odb
 	$(ECO_TILE_FLOW) do-6_report
 	$(ECO_TILE_FLOW) do-gds
 	cp $(ECO_TILE_RESULTS)/6_1_fill.sdc $(ECO_TILE_RESULTS)/6_final.sdc
-	$(MAKE) --no-print-directory eco-share-tile eco-timing-tile
+	$(MAKE) --no-print-directory eco-share-tile eco-slvt-tile eco-timing-tile
 
 # Share of the frozen tile's instances that the ECO touched
 eco-share-tile:
 	python3 scripts/eco_share.py $(TILE_RESULTS)/6_final.def $(ECO_TILE_RESULTS)/6_final.def --fill $(ECO_FILL)
+
+# SLVT share of the ECO tile, since Vt swaps raise it
+eco-slvt-tile:
+	$(ECO_TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share \
+	  SLVT_DESIGN=$(ECO_TILE_RESULTS)/6_final.odb
 
 # Functional timing of the frozen and the ECO tile at 1.15 GHz, with
 # their extracted parasitics
@@ -40,4 +45,12 @@ eco-timing-tile:
 	  $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cmu_tile/report_timing.tcl RUN_LOG_NAME_STEM=report_timing_$$variant \
 	    FLOW_VARIANT=$(ECO_VARIANT) REPORT_ODB=$(TILE_WORK)/results/asap7/cmu_tile/$$variant/6_final.odb \
 	    REPORT_SPEF=$(TILE_WORK)/results/asap7/cmu_tile/$$variant/6_final.spef SDC_FILE=$(ECO_TILE_SDC) || exit 1; \
+	done
+
+# Abstract and timing views of the ECO tile for the top, one corner a session
+eco-views-tile:
+	for corner in slow fast typical; do \
+	  $(ECO_TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cmu_tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_ODB=6_final.odb VIEW_SPEF=$(ECO_TILE_RESULTS)/6_final.spef \
+	    VIEW_DIR=$(TILE_WORK)/views-$(ECO_VARIANT) SDC_FILE=$(ECO_TILE_SDC) || exit 1; \
 	done
