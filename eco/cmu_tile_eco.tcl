@@ -59,7 +59,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the frozen routes. Changed nets are routed again globally as
-# the repair goes, so its estimates follow the new cells.
+# the repair goes, so its estimates follow the new cells. Only sizing, Vt
+# swaps and new buffers are allowed, because pin swaps and cloned gates
+# rewire the frozen logic and buffer removal can take out hold buffers.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing {*}$repair_args -setup_margin $setup_margin -hold_margin $hold_margin \
