@@ -105,9 +105,29 @@ non-fill cells had their LVT master renamed to SLVT::
 It also reported 3 cells moved when three x coordinates were shifted by
 54 units, and failed against a limit of 0.005%.
 
+The whole sign-off of the new tile's ECO (``--out``
+/var/cache/eco-build/signoff-tile, 31 minutes at 4 threads) passed 26
+checks, among them frozen, equiv, rtl, slack, clocks, drc, lvs and the
+goals (``period_ns`` = 0.8696, setup 0.029448 ns, hold 0.010433 ns).
+It failed three::
+
+   FAIL  power  fail period/clk: the workload test=workload runs clk at 0.909 ns, and the mode func signs it off at 0.8696 ns; pass the bench that period in power.workload
+   ERROR ir     error run: the workload's power is not known
+   ERROR record error run: runs/signoff.csv has no row for cmu_tile_eco: run once with --record, and commit it
+
+The configuration now passes ``+period_ns=0.8696`` to the workload run,
+which the testbench rounds to an 870 ps clock. With it, ``--only
+power,ir`` passed both (power 55.5 mW at TT, drop 0.420%, 2.94 mV).
+``record`` stands in ``signoff/pending`` until a run with ``--record``.
+
+``--only equiv,frozen`` on the trial database passed both (equiv 6 of 6,
+frozen 6 of 6).
+
 Not yet run
 -----------
 
-* Equivalence (``equiv``) of either ECO database.
-* The whole sign-off of the new tile's ECO (running when this draft was written).
+* One whole sign-off run with the workload fix; power and ir were run
+  alone after it.
+* DRT-1231 on untouched nets was not met in the trial, so the stage has
+  no retry for it.
 * The ECO of the top, and the top on the ECO tile's views (``make eco-views-tile``).
