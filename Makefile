@@ -107,5 +107,6 @@ clean-tile:
 clean:: clean-tile
 
 -include flow/cmu/cmu.mk
+-include flow/eco.mk
 -include flow/checks.mk
 -include flow/handoff.mk
