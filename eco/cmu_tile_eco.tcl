@@ -17,18 +17,10 @@ read_sdc $::env(ECO_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 puts "eco: $start/6_final.odb, period [get_property [get_clocks clk] period] ps"
 
-proc report_eco_slack {stage} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "eco: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
-}
+source [file join [file dirname [info script]] .. flow report_slack.tcl]
 
 # Measure the frozen tile
-report_eco_slack before
+cmu_report_slack eco "before "
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -66,7 +58,7 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing {*}$repair_args -setup_margin $setup_margin -hold_margin $hold_margin \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-report_eco_slack repaired
+cmu_report_slack eco "repaired "
 
 # Sort the cells into untouched, resized and added
 set touched [dict create]

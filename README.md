@@ -8,48 +8,43 @@ banks each, and streams the finished mesh to the FFT engine at the end
 of every time step. The top is an L-shaped block: the router port takes
 the northeast quarter of its bounding box.
 
-![The routed tile partition (tile-08)](runs/tile-08-tile.png)
+![The routed tile (tile-09), macros in red and cells in blue, drawn without the power grid](runs/tile-09-tile.png)
 
-![The routed top (top-10, before the RTL freeze), M2 to M7, with each tile drawn from its own GDS, whose M6 straps cover it at this scale](runs/top-10-top.png)
+![The routed top (top-13), drawn the same way, with each tile from its own GDS](runs/top-13-top.png)
 
-The design is **not signed off**. The tile is routed to GDS and its whole
-sign-off run in both modes gives SIGNOFF PASS (tile-08, runs/signoff.csv).
-The top was routed to GDS for the first time in top-10, whose full
-sign-off run in both modes is SIGNOFF OPEN with 23 checks passed: it
-misses setup by 91.0 ps on the core reset net and hold by 48.4 ps on
-`fft_ready`, its FFT port registers see the clock 109 ps from the mean,
-`power` and `ir` stop on a limit that names a macro the top holds only
-inside its tiles, and 941 registers are not proved against the RTL. Every
-miss stands in `signoff/pending` with its figure.
-
-The RTL is frozen at commit `c8f92bf`, with the changes that top-10's
-reports called for (specification, RTL changes and the freeze). The
-top's flow now clocks the FFT port registers from an early branch of the
-tree. top-11 tried both through the clock tree, and its global route
-failed with 406 overflow at the corner drain stage (runs/top-11). top-12
-repeats the run from the committed RTL through the clock tree
-(runs/top-12). Neither is routed or signed off, so the figures below for
-the routed top are still top-10's.
+The design is **not signed off**. The RTL is frozen at commit `c8f92bf`
+(specification, RTL changes and the freeze). The tile rebuilt from it
+gives SIGNOFF PASS in both modes (tile-09, runs/signoff.csv), and so does
+its 1.15 GHz revision, which needs no repair at 869.6 ps (eco-tile-01).
+The top built on that tile, top-13, is routed to GDS with no overflow and
+no routing violation. Its whole sign-off run in both modes is SIGNOFF
+OPEN: setup is met at every corner, and `power`, `ir`, `rtl`, `drc` and
+`lvs` pass, but hold misses by 69.4 ps at FF on 117 scan hops at the
+output FIFO, the FFT port registers see the clock 61.9 ps from the mean,
+and 71 pins miss the slew limit on the drain's climb to the north band.
+A repair stage on the routed database (`flow/cmu/route_repair.tcl`) is
+written for these and has not been signed off. Every miss stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, routed at SS | 909 ps | setup +69.5 ps, hold +10.7 ps at FF | runs/tile-08, sign-off |
-| A stage at 869 ps, routed tile (DR-11) | met | +54.6 ps (+94.6 ps at 909 ps) | runs/tile-08 |
+| Core clock, tile, routed at SS | 909 ps | setup +68.8 ps, hold +10.4 ps at FF | runs/tile-09, sign-off |
+| A stage at 869 ps, routed tile (DR-11) | met | +49.8 ps (+89.8 ps at 909 ps) | runs/tile-09 |
 | Core clock, tile, placed at SS | WNS no worse than -45 ps | +81.9 ps (+41.9 ps at 869 ps) | runs/tile-05 |
-| Core clock, top, placed at SS | WNS no worse than -45 ps | -19.9 ps on the frozen RTL | runs/top-12 (top-11: -42.9 ps) |
-| Core clock, top, routed | 909 ps | setup -91.0 ps at SS, hold -48.4 ps at FF: open | runs/top-10, sign-off |
-| Top global route (DR-4) | no overflow in the channel and strip | 0 on every layer, router pins on the notch's south edge | runs/top-08, runs/top-10 |
-| Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/tile-08 (runs/tile-08-signoff.txt) |
+| Core clock, top, placed at SS | WNS no worse than -45 ps | -27.9 ps on the frozen RTL | runs/top-13 (top-12: -19.9 ps) |
+| Core clock, top, routed | 909 ps | setup met at every corner (+22.3 ps at SS); hold -69.4 ps at FF on 117 scan hops: open | runs/top-13, sign-off |
+| Top global route (DR-4) | no overflow in the channel and strip | 0 on every layer after 25 of 30 extra rounds (top-11: 406 at the corner drain stage) | runs/top-13 |
+| Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks, goals among them; record written | runs/tile-09 (runs/tile-09-signoff.txt) |
 | Top sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (lvs, drc, gatesim among them); slack, clocks, electrical, rtl, power, ir and record pending | runs/top-10 (runs/top-10-signoff.txt) |
-| Port skew at the top | at most 45.5 ps | 109 ps routed (FFT registers at the band's west end): open; after the tree of top-11 the FFT registers sit 1.3 ps (SS) and 5.8 ps (FF) from the mean, estimated | runs/top-10, sign-off; runs/top-11 |
+| Port skew at the top | at most 45.5 ps | 61.9 ps at SS: the FFT registers now come 62 ps early (top-10: 109 ps late): open | runs/top-13, sign-off |
 | IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% | tile 0.41% (VDD), 0.36% (VSS); top: the sign-off check stops: open | runs/tile-08, runs/top-10, `scripts/ir_budget.py` |
 | Sustained import rate | 350 atoms per 1,000 cycles | 373 at 5 lanes | bench run `workload` |
-| Tile size | about 27,000 cells | 35,061 cells routed, 31,815 synthesized, at 5 lanes | runs/tile-08 |
-| Top size | about 16,000 cells | 42,935 synthesized from the frozen RTL (top-12); 50,079 instances routed in top-10 (with taps, tree and repair buffers) | runs/top-12, runs/top-10 |
+| Tile size | about 27,000 cells | 35,408 cells routed, 31,781 synthesized, at 5 lanes | runs/tile-09 |
+| Top size | about 16,000 cells | 42,935 synthesized from the frozen RTL; 47,873 cells routed (with taps, tree and repair buffers) | runs/top-13 |
 | Tile utilization | 52% | 55.0% routed | runs/tile-08 |
-| SLVT share | at most 32% of cells at each level | 0.2% in the routed tile (tile-07), 1.1% at the top after the clock tree | runs/tile-07, runs/top-08 |
+| SLVT share | at most 32% of cells at each level | 0.2% in the routed tile, 4.8% in the routed top | runs/tile-09, runs/top-13 |
 | Channel and strip width | at most 10 um | 9.984 um | runs/top-10 |
 | Testbench | every run passes | 9 of 9 | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | `signoff run --only coverage` |
