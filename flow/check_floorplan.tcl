@@ -214,6 +214,24 @@ proc check_chains {count} {
 }
 
 # Routing layers: the flow's limit, and no pin or wire above it
+# Highest routing level of a net's wire, or 0 for a net without one
+proc wire_top_level {net} {
+  set wire [$net getWire]
+  set top 0
+  if {$wire eq "NULL"} {
+    return $top
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL"} {
+      set top [expr {max($top, [$layer getRoutingLevel])}]
+    }
+  }
+  return $top
+}
+
 proc check_routing_layer {top_layer} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -240,14 +258,8 @@ proc check_routing_layer {top_layer} {
         }
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [odb::dbWire_getShapes $wire] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $limit} {
-          lappend above [$net getName]
-          break
-        }
-      }
+    if {[wire_top_level $net] > $limit} {
+      lappend above [$net getName]
     }
   }
   check [expr {![llength $above]}] "pins and wires at $top_layer and below, above it: [lsort -unique $above]"

@@ -152,12 +152,8 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {[$net getWire] ne "NULL"} {
-    foreach shape [odb::dbWire_getShapes [$net getWire]] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $limit_level} {
-        lappend above [$net getName]
-      }
-    }
+  if {[wire_top_level $net] > $limit_level} {
+    lappend above [$net getName]
   }
 }
 check [expr {![llength $above]}] "signals at M7 and below, supplies at M9 and below, above: [lrange [lsort -unique $above] 0 7]"
