@@ -1,5 +1,5 @@
-eco-tile-01: the tile's timing ECO at 1.15 GHz (draft)
-======================================================
+eco-tile-01: the tile's timing ECO at 1.15 GHz
+=============================================
 
 The ECO stage (``eco/cmu_tile_eco.tcl``, ``make eco-tile``) was run on
 two routed tiles of the frozen flow, each a copy outside the build tree:
@@ -123,11 +123,29 @@ power,ir`` passed both (power 55.5 mW at TT, drop 0.420%, 2.94 mV).
 ``--only equiv,frozen`` on the trial database passed both (equiv 6 of 6,
 frozen 6 of 6).
 
+Sign-off of the ECO tile
+------------------------
+
+On tile-09 (the new tile of this record, in ``build/cmu_tile``), ``make
+eco-tile`` wrote the ``eco`` variant without a repair, and two whole
+sign-off runs of ``signoff/cmu_tile_eco.toml`` followed. The first, with
+``--record``, wrote the figures to ``runs/signoff.csv`` and passed 29
+checks; it failed only ``record``, whose pending row had nothing left to
+hold, so the row was removed. The second gave SIGNOFF PASS
+(``runs/eco-tile-01-signoff.txt``)::
+
+   PASS  frozen       6 of 6 items passed, 350 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cmu_tile_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures: setup 29.4 ps and hold 10.4 ps at 869.6 ps, power 55.5 mW on
+the workload at the raised clock, 0 of 37,251 instances touched.
+
 Not yet run
 -----------
 
-* One whole sign-off run with the workload fix; power and ir were run
-  alone after it.
 * DRT-1231 on untouched nets was not met in the trial, so the stage has
   no retry for it.
-* The ECO of the top, and the top on the ECO tile's views (``make eco-views-tile``).
+* The ECO of the top, and the top on the ECO tile's views (``make
+  eco-views-tile``).
