@@ -60,7 +60,11 @@ the test or run that covers the fault and whether it has run.
        register. The global route of runs/top-10, the first top routed in
        detail, again has no overflow on any layer, and its detailed route
        ends with no violation; its congestion check of the placement
-       counts 14 in the strip and none elsewhere.
+       counts 14 in the strip and none elsewhere. On the frozen RTL,
+       top-11's global route overflowed by 406 at the corner drain stage
+       in the channel, and runs/top-13, with the drain stages spread over
+       their tiles' drain pins, routed with no overflow on any layer and
+       no violation in detail.
    * - DR-5
      - With equal rows and an 8 um channel the notch was 24.3% of the
        bounding box.
@@ -109,9 +113,12 @@ the test or run that covers the fault and whether it has run.
        routed databases. The routed tile dropped 1.81% on VDD in
        runs/tile-07, above its 0.5% share, and 0.41% on VDD and 0.36% on
        VSS in runs/tile-08 with straps over the macro columns. On the
-       routed top (runs/top-10) the sign-off command stops ``power`` and
-       ``ir``: the specification's top limits give a power for the bank
-       macro, which the top holds only inside its tiles. Open.
+       routed top (runs/top-10) the sign-off command stopped ``power``
+       and ``ir`` on a limit that named the bank macro at the top. With
+       the limits that count each tile at its own run's power, the routed
+       top of runs/top-13 drops 1.908% on VDD and 0.795% on VSS from the
+       bump array, within its 2.0%, on the tile of runs/tile-09 (0.412%
+       and 0.355%).
    * - DR-11
      - At 869 ps the A stage has less time than the plan's 600 ps,
        which did not say whether it included the macro.
@@ -137,8 +144,10 @@ the test or run that covers the fault and whether it has run.
      - ``scripts/ir_budget.py`` on the sign-off reports of both levels,
        in both revisions. It failed on the tile of runs/tile-07
        (1.81%). The tile of runs/tile-08 meets its share (0.41%), and
-       the script still fails for want of a top report: the routed top
-       of runs/top-10 has none, since sign-off stops its ``ir`` check.
+       the script failed for want of a top report on runs/top-10. At
+       1.10 GHz it passes on runs/tile-09 and runs/top-13: 0.412% and
+       1.908% sum to 2.320% on VDD. The 1.15 GHz revision of the top has
+       not been run, so the split at its power stays open.
    * - R2-2
      - ``rst_n`` low for one ``clk`` cycle at an edge without an
        ``aclk`` edge reset the ``clk`` copy of a command toggle but not

@@ -76,9 +76,21 @@ Sign-off
 --------
 
 The whole sign-off run in both modes is in ``runs/top-13-signoff.txt``.
-Setup is met in every corner and mode, and ``power``, ``ir`` and ``rtl``
-pass for the first time. They fail only because their pending rows had
-nothing left to hold, and the rows are now removed. The misses are:
+It ran with top-10's pending rows and ends ``SIGNOFF FAIL``, with 23
+checks passed, because ``power``, ``ir`` and ``rtl`` now pass and their
+rows had nothing left to hold. The rows are removed, so the same run now
+reads OPEN. Setup is met in every corner and mode (+21.2 ps), and
+``drc``, ``lvs``, ``levels`` (on tile-09's passing run) and the goals
+(outline 181,190 um2, 373 atoms per 1,000 cycles) pass. ``power`` gives
+460.2 mW with each tile at its own 54.21 mW, and ``ir`` drops 1.908% on
+VDD and 0.795% on VSS from the bump array, so ``scripts/ir_budget.py``
+passes at 1.10 GHz (sum 2.320% on VDD). ``rtl`` passes, and no register is
+unmatched or differs (top-10: 941 unproved). 25 of its 24,745 compare
+points stay undecided and rest on 20,000 random cycles: bits 95 and 143
+of the dispatch word along its whole path (the B-spline output word, five
+words of the dispatcher's packed queue store and its output, the
+dispatch register and the four spine stages) and ``u_bspline.held_x[23]``.
+So the packed arrays are matched but not all proved. The misses are:
 
 * Hold, 117 endpoints at FF (-69.4 ps), all on scan paths between
   neighbouring registers of the output FIFO and the dispatcher's queue.
@@ -97,6 +109,33 @@ nothing left to hold, and the rows are now removed. The misses are:
 * Slew, 71 pins at SS, worst 0.504 ns against 0.32 ns on the band stage's
   inputs. The net from ``u_drain_west2`` in the channel climbs about
   170 um to ``u_drain_band`` in the north band with no repeater.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing`` (``runs/top-13-flat.txt``)
+     - FAIL on the top's own hold misses above (-37.6 ps at SS, -69.4 ps
+       at FF). Setup +0.3 ps at SS into tile 0's inputs, where the
+       abstract view reads +21.2 ps. Hold inside the tiles +5.0 ps at
+       FF, through tile inputs +5.0 ps (abstract +5.8 ps)
+   * - ``make clock-report-top`` (``runs/top-13-clock.txt``)
+     - PASS. clk port registers 456.9 to 575.0 ps at SS, tile pins
+       within 53.6 ps, aclk 2.5 ps before its clk partners at SS
+   * - ``make floorplan-check-top`` on the final database
+     - all passed, after the wire-layer fix of this run
+   * - ``make slvt-top`` on the final database
+     - 4.8% SLVT of 47,873 cells
+   * - ``scripts/ir_budget.py``
+     - pass at 1.10 GHz, VDD 0.412% + 1.908% = 2.320%
+   * - ``make scan-shift-top``
+     - PASS, 6 chains in 1,623 s, chains 0 to 3 through the eight tiles
+       (9,072 flops on chain 3), chain 4 with 7,525 clk flops, chain 5
+       with 129 aclk flops
 
 Repair on the routed database
 -----------------------------

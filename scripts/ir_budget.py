@@ -22,6 +22,9 @@ def rail_drops(path):
         raise ValueError(f"{path}: the ir check did not run ({check.get('status')})")
     drops = {}
     for item in check.get("items", []):
+        # Only the drop of each rail counts, not the pending-row bookkeeping
+        if not item.get("name", "").startswith("drop/"):
+            continue
         match = re.search(r"([0-9.]+)\s*%", item.get("text", ""))
         if not match:
             raise ValueError(f"{path}: no drop in ir item {item.get('name')}: {item.get('text')}")

@@ -37,9 +37,9 @@ written for these and has not been signed off. Every miss stands in
 | Core clock, top, routed | 909 ps | setup met at every corner (+22.3 ps at SS); hold -69.4 ps at FF on 117 scan hops: open | runs/top-13, sign-off |
 | Top global route (DR-4) | no overflow in the channel and strip | 0 on every layer after 25 of 30 extra rounds (top-11: 406 at the corner drain stage) | runs/top-13 |
 | Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks, goals among them; record written | runs/tile-09 (runs/tile-09-signoff.txt) |
-| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (lvs, drc, gatesim among them); slack, clocks, electrical, rtl, power, ir and record pending | runs/top-10 (runs/top-10-signoff.txt) |
+| Top sign-off, both modes | SIGNOFF PASS | 26 checks pass (drc, lvs, levels, goals, power, ir and rtl among them); slack (hold), clocks (port skew), electrical (slew) and record open. The run read SIGNOFF FAIL only because power, ir and rtl had pending rows left, now removed | runs/top-13 (runs/top-13-signoff.txt) |
 | Port skew at the top | at most 45.5 ps | 61.9 ps at SS: the FFT registers now come 62 ps early (top-10: 109 ps late): open | runs/top-13, sign-off |
-| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% | tile 0.41% (VDD), 0.36% (VSS); top: the sign-off check stops: open | runs/tile-08, runs/top-10, `scripts/ir_budget.py` |
+| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% | at 1.10 GHz VDD 0.41% + 1.91% = 2.32%, VSS 0.36% + 0.79% = 1.15%: pass; the 1.15 GHz top is not run | runs/tile-09, runs/top-13, `scripts/ir_budget.py` |
 | Sustained import rate | 350 atoms per 1,000 cycles | 373 at 5 lanes | bench run `workload` |
 | Tile size | about 27,000 cells | 35,408 cells routed, 31,781 synthesized, at 5 lanes | runs/tile-09 |
 | Top size | about 16,000 cells | 42,935 synthesized from the frozen RTL; 47,873 cells routed (with taps, tree and repair buffers) | runs/top-13 |
@@ -50,10 +50,11 @@ written for these and has not been signed off. Every miss stands in
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed in doc/verification.rst | `signoff run --only mutants` |
 | Four-state reset | no unknown control output after reset | none, in three reset runs | `make fourstate` |
-| Scan shift | every chain shifts | the tile's 4 chains and the top's 6 pass on the routed databases | `make scan-shift-top`, runs/top-10 |
-| Flat timing | met at both corners | inside the tiles met; the top's own misses as above; the tile view is 21.7 ps optimistic at tile inputs | `make flat-timing`, runs/top-10 |
-| Clock report | latency and skew at ports and tile pins | tile pins within 39.5 ps; clk port registers 441 to 591 ps | `make clock-report-top`, runs/top-10 |
-| 1.15 GHz ECO | see the specification | not run | |
+| Scan shift | every chain shifts | the tile's 4 chains and the top's 6 pass on the routed databases | `make scan-shift-top`, runs/tile-09, runs/top-13 |
+| Flat timing | met at both corners | fails on the top's own hold misses above; setup +0.3 ps at SS into tile 0 (the tile view reads +21.2 ps); hold inside the tiles +5.0 ps at FF | `make flat-timing`, runs/top-13 |
+| Clock report | latency and skew at ports and tile pins | tile pins within 53.6 ps; clk port registers 456.9 to 575.0 ps at SS | `make clock-report-top`, runs/top-13 |
+| 1.15 GHz ECO, tile | SIGNOFF PASS at 869.6 ps, at most 5% of instances touched | SIGNOFF PASS, 30 checks: setup +29.4 ps, hold +10.4 ps, 0 instances touched | runs/eco-tile-01 |
+| 1.15 GHz ECO, top | SIGNOFF PASS at 869.6 ps | not run; 24 setup endpoints of the routed top lie within 40 ps of zero at SS | runs/top-13 |
 
 ## Using it
 
