@@ -76,16 +76,21 @@ which the project needs but does not contain.
 | `make fourstate`, `make scan-shift-tile`, `make scan-shift-top` | The four-state reset run and the scan shift simulations |
 | `make flat-timing`, `make clock-report-tile`, `make clock-report-top` | Flat timing across the tiles, clock latency and skew |
 | `make floorplan-check`, `make floorplan-check-top` | The floorplan and scan targets of each level |
-| `make slvt-tile` | The SLVT share of the tile |
+| `make slvt-tile`, `make slvt-top` | The SLVT share of each level |
+| `make near-critical-tile`, `make near-critical-top` | The setup endpoints within 40 ps of zero at SS, the load of the 1.15 GHz ECO |
+| `make eco-tile` | The tile's 1.15 GHz timing ECO on its routed database, as the flow variant `eco`, with the share of touched instances, the SLVT share and the timing before and after |
+| `signoff run signoff/cmu_tile_eco.toml` | Sign-off of the ECO tile at 869.6 ps against the frozen tile |
 | `python3 model/gen_cases.py` | Regenerates the test vectors |
 | `signoff run signoff/cmu.toml --only bench` | The testbench on the RTL |
 
 Build results go to `build/`, which is never committed. Every miss of a
 sign-off run or of the project's own checks stands in `signoff/pending`
-with its figure. None of its rows is a fault of the command itself. The
-rows `cmu:power` and `cmu:ir` stand on a limit of the specification:
-the top's limits give a power for the bank macro, which the top holds
-only inside its hardened tiles, and the command stops both checks on it.
+with its figure. None of its rows is a fault of the command itself.
+
+The top of the 1.15 GHz revision, `make signoff` over both revisions and
+the top's repair stage on the routed database
+(`flow/cmu/route_repair.tcl`, whose detailed route did not yet converge)
+are not done.
 
 ## Documents
 
