@@ -90,9 +90,10 @@ specification's budget for static drop is 2.5% per rail, split as 0.5%
 inside the tile and 2.0% on the top, and its estimate of the power is
 about 192 mW in the 64 macros and 140 mW of logic at 1.10 GHz, with the
 logic at about 146 mW at 1.15 GHz. The tile's own drop was 0.41% on VDD
-and 0.36% on VSS (runs/tile-08). The top's drop from the bumps has not
-been computed, because the sign-off check stops on the bank macro's power
-limit (runs/top-10), so the bump array is not yet proved by analysis.
+and 0.36% on VSS (runs/tile-09). From this bump array the routed top of
+runs/top-13 dropped 1.91% on VDD and 0.79% on VSS at 1.10 GHz, with a
+power of 460.2 mW on the workload, so the sum stays within 2.5% on each
+rail. The drop at the 1.15 GHz power has not been computed.
 
 The library corners are those of the ASAP7 standard cells.
 
@@ -154,14 +155,15 @@ own insertion delay. The top balances each tile's clock pin to the top's
 registers with a buffer and a delay chain, and the tile's registers are
 balanced to the tile's clock pin.
 
-In runs/top-10 the mean latency of ``clk`` over all 7,585 registers of
-the top was 482.5 ps at the slow corner and 316.5 ps at the fast corner.
-The ``clk`` port registers ranged from 441.4 to 591.3 ps at the slow
-corner, and the ``aclk`` registers from 507.5 to 516.2 ps. The eight tile
-clock pins lay within 39.5 ps of each other at the slow corner and
-36.0 ps at the fast corner. These figures belong to the database before
-the RTL freeze. The latency and skew of the released database are given
-in the README's targets table.
+In runs/top-13, the first top routed from the frozen RTL, the mean
+latency of ``clk`` over all 7,654 registers of the top was 518.6 ps at
+the slow corner and 344.6 ps at the fast corner. The ``clk`` port
+registers ranged from 456.9 to 575.0 ps at the slow corner, which is
+more than the specification's port skew allows (see the README), and the
+``aclk`` registers from 505.4 to 512.4 ps. The eight tile clock pins lay
+within 53.6 ps of each other at the slow corner and 48.7 ps at the fast
+corner. The latency and skew of the released database are given in the
+README's targets table.
 
 Port budgets
 ------------
@@ -237,7 +239,7 @@ are 1, every clock gate is open and both clocks run at 10 ns.
    * - Chain
      - Clock
      - Registers
-     - Flops in runs/top-10
+     - Flops in runs/top-13
    * - 0 to 3
      - ``clk``
      - Chain ``k`` of ``u_tile0`` to ``u_tile7`` in index order
@@ -245,7 +247,7 @@ are 1, every clock gate is open and both clocks run at 10 ns.
    * - 4
      - ``clk``
      - The top's own ``clk`` registers
-     - 7,456
+     - 7,525
    * - 5
      - ``aclk``
      - The top's ``aclk`` registers
@@ -271,8 +273,8 @@ lists, and the constraints derate its arcs by 10% early and late. The
 following figures therefore rest on it and are estimates:
 
 * the setup and hold slack of every path that starts or ends at a macro
-  pin, at either corner, among them the A-stage slack of runs/tile-08
-  (94.6 ps at 909 ps, 54.6 ps at 869 ps), and
+  pin, at either corner, among them the A-stage slack of runs/tile-09
+  (89.8 ps at 909 ps, 49.8 ps at 869 ps), and
 * the tile's worst slack wherever its worst path touches a macro, and
   the flat timing inside the tiles.
 
@@ -382,7 +384,8 @@ revision folder without it is incomplete. The ECO revision fails in the
 same way when its databases or ``eco/`` are missing, so ``make handoff``
 fails until the ECO has been run on both levels. The base revision has
 been written from the databases of tile-08 and top-10, and the ECO
-revision has not been written.
+revision has not been written. Neither has been written from tile-09 and
+top-13.
 
 Checking the integration
 ------------------------
@@ -412,9 +415,9 @@ sign-off outputs of both levels.
      - ``build/checks/flat``
      - Logs, figures and lists of unconstrained endpoints
 
-In runs/top-10 the tile's view was optimistic at the tile inputs by
-21.7 ps of setup at the slow corner and 2.0 ps of hold at the fast
-corner, against the flat netlists. Leave that much margin at the tile
+In runs/top-13 the tile's view was optimistic at the tile inputs by
+20.9 ps of setup at the slow corner and 0.8 ps of hold at the fast
+corner, against the flat netlists (runs/top-10: 21.7 ps and 2.0 ps). Leave that much margin at the tile
 boundary when you time the top on the tile's views.
 
 ``make clock-report-top`` reports the latency of each clock at the
@@ -427,14 +430,13 @@ What was not checked
 
 * The top is not signed off. Its misses stand in ``signoff/pending``
   with their figures.
-* The top's static drop has not been computed, so the bump array has
-  been checked only against the specification's spacing, not by
-  analysis.
+* The top's static drop has been computed at 1.10 GHz only.
 * Timing through the bank macros rests on the typical-only view (above).
 * The extraction has one set of rules, so no RC corner is analysed
   beyond it.
 * The sign-off has no crosstalk, electromigration or dynamic-drop
   analysis, and none was run.
-* In runs/top-10 the top's DRC covered 375 of the die's 1,872 windows.
+* In runs/top-13, as in runs/top-10, the top's DRC covered 375 of the
+  die's 1,872 windows.
 * The hand-off has no abstract or timing model of the top itself.
 * The ECO revision has not been built.
