@@ -11,16 +11,18 @@ scripts are those of tile-08. NUM_CORES was 8.
 Results
 -------
 
-The sign-off run passed every check (``runs/tile-09-signoff.txt``)::
+The first whole sign-off run, with ``--record``, passed 28 checks and
+wrote the figures to ``runs/signoff.csv``, where ``record`` is not
+applicable. The second, without it, passed all 29, ``record`` and
+``goals`` among them (``runs/tile-09-signoff.txt``)::
 
-   SIGNOFF PASS cmu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cmu_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    PASS  goals        2 of 2 items passed
-   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   PASS  record       19 of 19 items passed
    PASS  ir           0.41186 % VDD, 2.88 mV at g_bank[6].u_bank/u_sram/u_macro
                       0.35514 % VSS, 2.49 mV at g_bank[5].u_bank/u_sram/u_macro
 
-``record`` is not applicable in a run that writes the figures. A run
-without ``--record`` now compares against these rows. The flow's own
+The flow's own
 reports agree with sign-off::
 
    final: slow setup WNS 68.8 ps, TNS 0.0 ps, hold WNS 36.0 ps

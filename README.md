@@ -36,7 +36,7 @@ written for these and has not been signed off. Every miss stands in
 | Core clock, top, placed at SS | WNS no worse than -45 ps | -27.9 ps on the frozen RTL | runs/top-13 (top-12: -19.9 ps) |
 | Core clock, top, routed | 909 ps | setup met at every corner (+22.3 ps at SS); hold -69.4 ps at FF on 117 scan hops: open | runs/top-13, sign-off |
 | Top global route (DR-4) | no overflow in the channel and strip | 0 on every layer after 25 of 30 extra rounds (top-11: 406 at the corner drain stage) | runs/top-13 |
-| Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks, goals among them; record written | runs/tile-09 (runs/tile-09-signoff.txt) |
+| Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record and goals among them | runs/tile-09 (runs/tile-09-signoff.txt) |
 | Top sign-off, both modes | SIGNOFF PASS | 26 checks pass (drc, lvs, levels, goals, power, ir and rtl among them); slack (hold), clocks (port skew), electrical (slew) and record open. The run read SIGNOFF FAIL only because power, ir and rtl had pending rows left, now removed | runs/top-13 (runs/top-13-signoff.txt) |
 | Port skew at the top | at most 45.5 ps | 61.9 ps at SS: the FFT registers now come 62 ps early (top-10: 109 ps late): open | runs/top-13, sign-off |
 | IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% | at 1.10 GHz VDD 0.41% + 1.91% = 2.32%, VSS 0.36% + 0.79% = 1.15%: pass; the 1.15 GHz top is not run | runs/tile-09, runs/top-13, `scripts/ir_budget.py` |
