@@ -155,7 +155,10 @@ slew misses and 267 new or resized cells in all::
 Its detailed route did not work. The router assigned tracks to every net
 again and read 103,685 violations a tenth of the way into its first pass,
 so the run was stopped. Setting the flow's layers and margins before the
-incremental global route, in a second attempt, gave the same count. The
-tile's ECO stage, which takes the same steps on ``6_final.odb``, read no
-violation at that point, so the difference lies in the database that
-each starts from. The repair is therefore not signed off.
+incremental global route, in a second attempt, gave the same count, and
+so did a third from ``6_final.odb`` with its fill removed (103,703). The
+tile's ECO stage (``eco/cmu_tile_eco.tcl``) starts from ``6_final.odb``
+too and read no violation at that point, so the cause lies in the steps
+where the two scripts differ: the extraction in the same session, the
+placement estimate, ``repair_design``, and pin swaps, cloning and buffer
+removal, which the ECO stage leaves out. The repair is not signed off.
