@@ -35,3 +35,4 @@ top-13,cmu,3_5_place_dp,-27.9,-124.6,-14.5,n/a,n/a,180133,46496
 top-13,cmu,4_1_cts,30.4,n/a,-24.6,n/a,n/a,180133,n/a
 top-13,cmu,5_1_grt,-56.9,-187.4,-61.9,0,n/a,180133,n/a
 top-13,cmu,6_final,22.3,0.0,-69.4,0,0,180133,47873
+tile-10,cmu_tile,6_final,68.8,0.0,10.4,0,0,12125.0,35408
