@@ -1,6 +1,6 @@
 # cmu top level
 
-TOP_CORES ?= 8
+TOP_CORES ?= 12
 TOP_WORK ?= $(CURDIR)/build/cmu
 TOP_CONFIG := $(CURDIR)/flow/cmu/config.mk
 

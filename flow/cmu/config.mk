@@ -64,6 +64,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/routing_layers.tcl
 
+# top-13 converged after 25 of the platform's 30 extra rounds: leave room
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+
+# After global routing, the clock at the port registers is tuned on the
+# global routes, and then the flow's repair runs in the same hook
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
+
 # Timing repair. Setup keeps 40 ps for the clock raise, and hold keeps
 # 10 ps for the flat timing across the tiles.
 export SETUP_SLACK_MARGIN = 40
