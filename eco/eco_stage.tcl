@@ -1,9 +1,9 @@
-# cmu_tile timing ECO
+# Timing ECO stage of either level on its routed, frozen database
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# Read the frozen tile with its extracted parasitics at each corner
+# Read the frozen database with its extracted parasitics at each corner
 set start $::env(ECO_START)
 read_db $start/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -19,7 +19,7 @@ puts "eco: $start/6_final.odb, period [get_property [get_clocks clk] period] ps"
 
 source [file join [file dirname [info script]] .. flow report_slack.tcl]
 
-# Measure the frozen tile
+# Measure the frozen database
 cmu_report_slack eco "before "
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -43,7 +43,7 @@ if {![llength $repair_args]} {
   exit
 }
 
-# Record every cell of the frozen tile
+# Record every cell of the frozen database
 remove_fillers
 set frozen [dict create]
 foreach inst [$block getInsts] {
@@ -55,6 +55,9 @@ foreach inst [$block getInsts] {
 # swaps and new buffers are allowed, because pin swaps and cloned gates
 # rewire the frozen logic and buffer removal can take out hold buffers.
 source $::env(FASTROUTE_TCL)
+if {[info exists ::env(ECO_ROUTING_TCL)] && $::env(ECO_ROUTING_TCL) ne ""} {
+  source $::env(ECO_ROUTING_TCL)
+}
 global_route -start_incremental
 repair_timing {*}$repair_args -setup_margin $setup_margin -hold_margin $hold_margin \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
@@ -127,7 +130,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
-  utl::error FLW 950 "cmu_tile_eco.tcl: nets are left unrouted"
+  utl::error FLW 950 "eco_stage.tcl: nets are left unrouted"
 }
 
 # Fill and connect the new cells to the grid

@@ -15,14 +15,15 @@ ECO_HOLD_MARGIN ?= 8
 # Fill cells are left out of the share of touched instances
 ECO_FILL := 'FILLER*' 'DECAP*'
 
-.PHONY: eco-tile eco-share-tile eco-slvt-tile eco-timing-tile eco-views-tile
+.PHONY: eco-tile eco-share-tile eco-slvt-tile eco-timing-tile eco-views-tile \
+  eco-top eco-share-top eco-slvt-top
 
 # Build the frozen tile only where its database is missing
 $(TILE_RESULTS)/6_final.odb:
 	$(MAKE) gds-tile
 
 eco-tile: $(TILE_RESULTS)/6_final.odb
-	$(ECO_TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/cmu_tile_eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(ECO_TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_stage.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_START=$(TILE_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(ECO_TILE_FLOW) do-6_report
 	$(ECO_TILE_FLOW) do-gds
@@ -54,3 +55,35 @@ eco-views-tile:
 	    VIEW_CORNER=$$corner VIEW_ODB=6_final.odb VIEW_SPEF=$(ECO_TILE_RESULTS)/6_final.spef \
 	    VIEW_DIR=$(TILE_WORK)/views-$(ECO_VARIANT) SDC_FILE=$(ECO_TILE_SDC) || exit 1; \
 	done
+
+# The top's ECO works on the frozen top's routed database, on the ECO
+# tile's views and GDS, and writes the flow variant eco beside it. The
+# incremental global route keeps the top's own layer margins.
+ECO_TOP_SDC := $(CURDIR)/eco/cmu_eco.sdc
+ECO_TOP_RESULTS = $(TOP_WORK)/results/asap7/cmu/$(ECO_VARIANT)
+ECO_TOP_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) ECO_SDC=$(ECO_TOP_SDC) \
+  TILE_VIEWS=$(TILE_WORK)/views-$(ECO_VARIANT) TILE_GDS=$(ECO_TILE_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.odb:
+	$(MAKE) final-top
+
+$(TILE_WORK)/views-$(ECO_VARIANT)/cmu_tile.lef:
+	$(MAKE) eco-tile eco-views-tile
+
+eco-top: $(TOP_RESULTS)/6_final.odb $(TILE_WORK)/views-$(ECO_VARIANT)/cmu_tile.lef
+	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_stage.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_START=$(TOP_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_ROUTING_TCL=$(CURDIR)/flow/cmu/routing_layers.tcl
+	$(ECO_TOP_FLOW) do-6_report
+	$(ECO_TOP_FLOW) do-gds
+	cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory eco-share-top eco-slvt-top
+
+# Share of the frozen top's instances that the ECO touched
+eco-share-top:
+	python3 scripts/eco_share.py $(TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.def --fill $(ECO_FILL)
+
+# SLVT share of the ECO top
+eco-slvt-top:
+	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share \
+	  SLVT_DESIGN=$(ECO_TOP_RESULTS)/6_final.odb

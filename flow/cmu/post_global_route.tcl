@@ -287,42 +287,21 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 cmu_report_slack post_global_route "after repair_timing "
 
-# Hold at scan inputs that the repair left. The repair takes a hold buffer
-# back when the design's worst setup slack drops and lies inside the setup
-# margin, or when the driver's slew rises by a fifth, so a scan hop whose
-# driver also feeds a port path can stay unrepaired: top-13's hops from
-# the output FIFO's head stood at -61.9 ps on the global routes. A scan
-# input is timed for setup only in the shift mode, at a period of 10 ns,
-# so delay buffers just ahead of it cost no functional path. Each round
-# adds what the miss needs at 12 ps a buffer, and measures again.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+# Hold at scan inputs that the repair left
+source [file join [file dirname [info script]] scan_hold.tcl]
 set scan_buffers 0
 for {set round 0} {$round < 4} {incr round} {
-  set misses {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max [expr {$hold_margin - 0.5}]] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin lib_pin_name] eq "SI"} {
-      lappend misses [list $pin [get_property $path slack]]
-    }
+  global_route -start_incremental
+  set added [cmu_scan_hold_buffers $::env(HOLD_SLACK_MARGIN) scan_hold]
+  if {$added} {
+    detailed_placement
   }
-  puts "post_global_route: [llength $misses] scan inputs miss hold by the margin, round $round"
-  if {![llength $misses]} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_scan_hold.rpt
+  if {!$added} {
     break
   }
-  global_route -start_incremental
-  foreach miss $misses {
-    lassign $miss pin slack
-    set count [expr {min(8, max(1, int(ceil(($hold_margin - $slack) / 12.0))))}]
-    for {set buffer 0} {$buffer < $count} {incr buffer} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
-        -buffer_name scan_hold_$scan_buffers -net_name scan_hold_$scan_buffers
-      incr scan_buffers
-    }
-  }
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_scan_hold.rpt
   estimate_parasitics -global_routing
+  incr scan_buffers $added
 }
 puts "post_global_route: $scan_buffers delay buffers ahead of scan inputs"
 check_placement -verbose

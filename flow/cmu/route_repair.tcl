@@ -1,23 +1,37 @@
-# cmu timing repair on the routed top
+# cmu repair on the detailed routes (POST_DETAIL_ROUTE_TCL)
+#
+# top-14 routed with hold met at the margin on the global routes, and its
+# extracted routes then missed hold by up to 33 ps at the output FIFO's
+# scan hops and by up to 13 ps at the dispatcher's queue and the router
+# port, and its long nets to and along the north band missed the slew
+# limit. The repair here runs on the extracted routes in the detailed
+# route's own session: repeaters and sizing for slew, hold buffers and
+# scan-input delays, with pin swaps, cloning and buffer removal left out
+# of the hold repair, the new and resized cells
+# legalized around the locked rest, and only the nets whose pins changed
+# routed again.
+
+source [file join [file dirname [info script]] .. report_slack.tcl]
+source [file join [file dirname [info script]] scan_hold.tcl]
 
 set block [ord::get_db_block]
 
-# Extract the routed wires and annotate each corner. The placement
-# estimate goes first, so that the repair can estimate the nets that it
-# changes, and the extracted wires then replace it on every routed net.
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+# Parasitics: the placement estimate for the nets that the repair makes,
+# the extracted routes for every routed net at each corner
+proc cmu_extract {spef} {
+  estimate_parasitics -placement
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
-
-source [file join [file dirname [info script]] .. report_slack.tcl]
+set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+cmu_extract $spef
 cmu_report_slack route_repair "routed "
 
-# Note each routed cell's master and each net's pins
+# Each cell's master and each signal net's pins before the repair
 proc cmu_net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -38,17 +52,22 @@ foreach inst [$block getInsts] {
 }
 set net_pins [cmu_net_pins $block]
 
-# Repair on the extracted wires. New nets get estimates until they are
-# routed, so the margins stay small but above zero.
-# Route again on the flow's layers, with its margins
+# Repair slew and capacitance, then hold with the flow's margin. The
+# global routes' estimate left top-14's long nets to the north band and
+# along it up to 0.58 ns of slew against 0.32 ns once routed in detail.
+# The setup margin only guards the worst path; the routed top has 30 ps of
+# setup to spare at SS.
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] routing_layers.tcl]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin 8 -setup_margin 5 -verbose
+report_check_types -max_slew -max_capacitance -violators
+repair_design -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 5 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+cmu_scan_hold_buffers $::env(HOLD_SLACK_MARGIN) route_scan_hold
+cmu_report_slack route_repair "estimated "
 
-# Legalize the new and resized cells around the others, which stay locked
+# Legalize the new cells around the others, which stay locked
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -64,8 +83,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
-# Reroute every net whose pins changed, and the nets of resized cells
+# Route again every net whose pins changed, and the nets of changed cells
 set touched [dict create]
 dict for {name pins} [cmu_net_pins $block] {
   if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins} {
@@ -75,30 +95,30 @@ dict for {name pins} [cmu_net_pins $block] {
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
   }
 }
 dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "route_repair: [llength $changed] new or resized cells, [dict size $touched] nets to reroute"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+puts "route_repair: [llength $changed] new cells, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+
+# Route in detail with the flow's settings
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_repair.log -verbose 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_repair.log
+global_connect
 
-# Report the repaired slack on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+# The repaired slack on the extracted routes
+cmu_extract $spef
 cmu_report_slack route_repair "repaired "
+report_check_types -max_slew -max_capacitance -violators

@@ -1,0 +1,36 @@
+# Delay buffers ahead of scan inputs that miss hold
+#
+# The repair takes a hold buffer back when the design's worst setup slack
+# drops and lies inside the setup margin, or when the driver's slew rises
+# by a fifth, so a scan hop whose driver also feeds a port path can stay
+# unrepaired: top-13's hops from the output FIFO's head stood at -61.9 ps
+# on the global routes. A scan input is timed for setup only in the shift
+# mode, at a period of 10 ns, so delay buffers just ahead of it cost no
+# functional path. The caller legalizes and routes the new buffers.
+
+# Insert what each scan input below the margin (ps) needs at 12 ps a
+# buffer, at most 8, and return how many buffers went in
+proc cmu_scan_hold_buffers {margin prefix} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max [expr {$margin - 0.5}]] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend misses [list $pin [get_property $path slack]]
+    }
+  }
+  set count 0
+  foreach miss $misses {
+    lassign $miss pin slack
+    set needed [expr {min(8, max(1, int(ceil(($margin - $slack) / 12.0))))}]
+    for {set buffer 0} {$buffer < $needed} {incr buffer} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+        -buffer_name ${prefix}_$::cmu_scan_hold_index -net_name ${prefix}_$::cmu_scan_hold_index
+      incr ::cmu_scan_hold_index
+      incr count
+    }
+  }
+  puts "scan_hold: [llength $misses] scan inputs below the $margin ps hold margin, $count delay buffers"
+  return $count
+}
+set ::cmu_scan_hold_index 0
