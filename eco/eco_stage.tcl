@@ -95,22 +95,19 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Take the wires off every net of a touched cell, so that they are routed again
-set nets [dict create]
-dict for {name inst} $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
+# Take the wires off every signal net, so that the detailed router routes
+# them all again on their global routes. On the top, routing only the
+# nets of touched cells read up to 614,890 violations in the detailed
+# router's first pass, where a route from the global routes reads about
+# 600 (flow/cmu/route_repair.tcl, top-15).
+set nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr nets
   }
 }
-puts "eco: [dict size $nets] nets to route again"
+puts "eco: $nets nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # Route in detail with the flow's settings

@@ -7,14 +7,18 @@
 # limit. The repair here runs on the extracted routes in the detailed
 # route's own session: repeaters and sizing for slew, hold buffers and
 # scan-input delays, with pin swaps, cloning and buffer removal left out
-# of the hold repair, the new and resized cells
-# legalized around the locked rest, and only the nets whose pins changed
-# routed again.
+# of the hold repair, the new and resized cells legalized around the
+# locked rest, and the signal nets routed again in detail on their global
+# routes.
 
 source [file join [file dirname [info script]] .. report_slack.tcl]
 source [file join [file dirname [info script]] scan_hold.tcl]
 
 set block [ord::get_db_block]
+
+# The flow's hold margin in ps (HOLD_SLACK_MARGIN, which the detailed
+# route's stage does not keep in its environment)
+set route_hold_margin 10
 
 # Parasitics: the placement estimate for the nets that the repair makes,
 # the extracted routes for every routed net at each corner
@@ -31,26 +35,11 @@ set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
 cmu_extract $spef
 cmu_report_slack route_repair "routed "
 
-# Each cell's master and each signal net's pins before the repair
-proc cmu_net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
+# Each cell's master before the repair
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set net_pins [cmu_net_pins $block]
 
 # Repair slew and capacitance, then hold with the flow's margin. The
 # global routes' estimate left top-14's long nets to the north band and
@@ -62,9 +51,9 @@ source [file join [file dirname [info script]] routing_layers.tcl]
 global_route -start_incremental
 report_check_types -max_slew -max_capacitance -violators
 repair_design -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 5 \
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin 5 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-cmu_scan_hold_buffers $::env(HOLD_SLACK_MARGIN) route_scan_hold
+cmu_scan_hold_buffers $route_hold_margin route_scan_hold
 cmu_report_slack route_repair "estimated "
 
 # Legalize the new cells around the others, which stay locked
@@ -85,27 +74,19 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route again every net whose pins changed, and the nets of changed cells
-set touched [dict create]
-dict for {name pins} [cmu_net_pins $block] {
-  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins} {
-    dict set touched $name [$block findNet $name]
-  }
-}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+# Route every signal net again in detail on its global route. Routing
+# only the nets whose pins changed (602 here) read 90,998 violations a
+# tenth into the detailed router's first pass and 614,890 at four tenths,
+# as three such attempts on top-13 had; a detailed route from the global
+# routes reads about 600 at that point and converges in 27 minutes.
+set touched 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr touched
   }
 }
-puts "route_repair: [llength $changed] new cells, [dict size $touched] nets to route again"
+puts "route_repair: [llength $changed] new or resized cells, $touched nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
 # Route in detail with the flow's settings
