@@ -72,9 +72,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
 
-# Hold repair on the extracted detailed routes, routing only the nets that
-# it changes
-export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_repair.tcl
+# flow/cmu/route_repair.tcl (repair on the extracted detailed routes) is
+# not a step: its run, top-15, left setup at -25.9 ps at SS and the climb
+# to the north band still over the slew limit. See runs/top-15.
 
 # Timing repair. Setup keeps 40 ps for the clock raise, and hold keeps
 # 10 ps for the flat timing across the tiles.

@@ -1,4 +1,10 @@
-# cmu repair on the detailed routes (POST_DETAIL_ROUTE_TCL)
+# cmu repair on the detailed routes, written as POST_DETAIL_ROUTE_TCL
+#
+# Not a step of the flow. Its one run (top-15, applied to top-14's detailed
+# route in a session of its own) repaired hold to +10 ps on its estimates,
+# but after routing every signal net again setup fell from +31.1 to
+# -25.9 ps at SS on the output FIFO's read path, hold stood at -36.2 ps at
+# FF, and the drain's climb to the north band still missed the slew limit.
 #
 # top-14 routed with hold met at the margin on the global routes, and its
 # extracted routes then missed hold by up to 33 ps at the output FIFO's
