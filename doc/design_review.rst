@@ -64,7 +64,10 @@ the test or run that covers the fault and whether it has run.
        top-11's global route overflowed by 406 at the corner drain stage
        in the channel, and runs/top-13, with the drain stages spread over
        their tiles' drain pins, routed with no overflow on any layer and
-       no violation in detail.
+       no violation in detail, after 25 extra rounds. runs/top-14, which
+       keeps the channel's margins over the slot's northwest corner where
+       those last rounds were spent, converged after 11 rounds and routed
+       in detail with no violation.
    * - DR-5
      - With equal rows and an 8 um channel the notch was 24.3% of the
        bounding box.
@@ -130,7 +133,8 @@ the test or run that covers the fault and whether it has run.
        +98.0 ps routed with extracted parasitics (runs/tile-07), +54.6 ps
        and +94.6 ps in runs/tile-08, and +49.8 ps and +89.8 ps on the
        frozen RTL in runs/tile-09, whose whole tile meets 869 ps with
-       +28.8 ps of setup.
+       +28.8 ps of setup. runs/tile-10 rebuilt it with the same figures,
+       and its ECO stage (runs/eco-tile-02) needed no repair at 869.6 ps.
    * - R2-1
      - Both limits files accept 2.5% of drop, so a tile at 1.0% and a
        top at 2.0% each pass while the cells see 3.0%. A grid that just
