@@ -121,7 +121,9 @@ the test or run that covers the fault and whether it has run.
        the limits that count each tile at its own run's power, the routed
        top of runs/top-13 drops 1.908% on VDD and 0.795% on VSS from the
        bump array, within its 2.0%, on the tile of runs/tile-09 (0.412%
-       and 0.355%).
+       and 0.355%). On the same grid runs/top-14 drops 3.899% on VDD, in
+       the strip's first row above tiles 6 and 7, and 1.139% on VSS: the
+       VDD share is missed again and the cause is not yet traced.
    * - DR-11
      - At 869 ps the A stage has less time than the plan's 600 ps,
        which did not say whether it included the macro.
@@ -150,8 +152,10 @@ the test or run that covers the fault and whether it has run.
        (1.81%). The tile of runs/tile-08 meets its share (0.41%), and
        the script failed for want of a top report on runs/top-10. At
        1.10 GHz it passes on runs/tile-09 and runs/top-13: 0.412% and
-       1.908% sum to 2.320% on VDD. The 1.15 GHz revision of the top has
-       not been run, so the split at its power stays open.
+       1.908% sum to 2.320% on VDD. On runs/tile-10 and runs/top-14 it
+       fails: 0.412% and 3.899% sum to 4.311% on VDD. The 1.15 GHz
+       revision of the top has not been run, so the split at its power
+       stays open.
    * - R2-2
      - ``rst_n`` low for one ``clk`` cycle at an edge without an
        ``aclk`` edge reset the ``clk`` copy of a command toggle but not

@@ -92,8 +92,11 @@ about 192 mW in the 64 macros and 140 mW of logic at 1.10 GHz, with the
 logic at about 146 mW at 1.15 GHz. The tile's own drop was 0.41% on VDD
 and 0.36% on VSS (runs/tile-09). From this bump array the routed top of
 runs/top-13 dropped 1.91% on VDD and 0.79% on VSS at 1.10 GHz, with a
-power of 460.2 mW on the workload, so the sum stays within 2.5% on each
-rail. The drop at the 1.15 GHz power has not been computed.
+power of 460.2 mW on the workload, so the sum stayed within 2.5% on each
+rail. The top of record, runs/top-14, drops 3.90% on VDD on the same grid
+and bumps (459.8 mW), all of it in the strip's first row above tiles 6
+and 7, and 1.14% on VSS: its VDD drop misses the split, and the cause is
+not yet traced. The drop at the 1.15 GHz power has not been computed.
 
 The library corners are those of the ASAP7 standard cells.
 
@@ -155,14 +158,13 @@ own insertion delay. The top balances each tile's clock pin to the top's
 registers with a buffer and a delay chain, and the tile's registers are
 balanced to the tile's clock pin.
 
-In runs/top-13, the first top routed from the frozen RTL, the mean
-latency of ``clk`` over all 7,654 registers of the top was 518.6 ps at
-the slow corner and 344.6 ps at the fast corner. The ``clk`` port
-registers ranged from 456.9 to 575.0 ps at the slow corner, which is
-more than the specification's port skew allows (see the README), and the
-``aclk`` registers from 505.4 to 512.4 ps. The eight tile clock pins lay
-within 53.6 ps of each other at the slow corner and 48.7 ps at the fast
-corner. The latency and skew of the released database are given in the
+In runs/top-14, the top of record, the mean latency of ``clk`` over all
+7,654 registers of the top is 494.1 ps at the slow corner and 322.5 ps at
+the fast corner. The ``clk`` port registers range from 465.8 to 517.9 ps
+at the slow corner, within the specification's port skew at every
+corner, and the ``aclk`` port registers from 523.0 to 531.6 ps. The eight tile
+clock pins lie within 19.3 ps of each other at the slow corner and
+11.2 ps at the fast corner (runs/top-14-clock.txt). The latency and skew of the released database are given in the
 README's targets table.
 
 Port budgets
@@ -384,8 +386,8 @@ revision folder without it is incomplete. The ECO revision fails in the
 same way when its databases or ``eco/`` are missing, so ``make handoff``
 fails until the ECO has been run on both levels. The base revision has
 been written from the databases of tile-08 and top-10, and the ECO
-revision has not been written. Neither has been written from tile-09 and
-top-13.
+revision has not been written. Neither has been written from tile-10 and
+top-14.
 
 Checking the integration
 ------------------------
@@ -415,9 +417,10 @@ sign-off outputs of both levels.
      - ``build/checks/flat``
      - Logs, figures and lists of unconstrained endpoints
 
-In runs/top-13 the tile's view was optimistic at the tile inputs by
-20.9 ps of setup at the slow corner and 0.8 ps of hold at the fast
-corner, against the flat netlists (runs/top-10: 21.7 ps and 2.0 ps). Leave that much margin at the tile
+In runs/top-14 the tile's view was optimistic at the tile inputs by
+20.1 ps of setup at the slow corner and 3.4 ps of hold at the fast
+corner, against the flat netlists (runs/top-13: 20.9 ps and 0.8 ps;
+runs/top-10: 21.7 ps and 2.0 ps). Leave that much margin at the tile
 boundary when you time the top on the tile's views.
 
 ``make clock-report-top`` reports the latency of each clock at the

@@ -52,27 +52,76 @@ The flow's hold figure includes paths from ``scan_en`` to the register
 file's SE pins (-36.4 ps), which the flow's constraints leave free and
 which no sign-off mode times, since both fix ``scan_en``.
 
-Sign-off of slack, clocks and electrical
-----------------------------------------
+Sign-off
+--------
 
-``signoff run signoff/cmu.toml --only slack,clocks,electrical`` on this
-database (its own ``--out``):
+A first run of ``signoff run signoff/cmu.toml --only
+slack,clocks,electrical`` (its own ``--out``) gave the same three verdicts
+as the whole run below, in 4 minutes. The whole run in both modes
+(``runs/top-14-signoff.txt``) took 26 minutes and passes 25 checks, among
+them ``drc``, ``lvs``, ``levels`` (on tile-10's run), ``goals``,
+``power`` (459.8 mW) and ``rtl``. It reads SIGNOFF FAIL for two reasons:
 
-* ``clocks`` passes: port skew is within the 45.5 ps limit at every
-  corner (top-13: 61.9 ps at SS). The check read FAIL only because the
-  pending row ``cmu:clocks`` had nothing left to hold.
-* Setup passes at every corner. Hold misses by 33.4 ps at FF on 60
-  endpoints and by 19.2 ps at TT on 5, all at scan inputs of the output
-  FIFO's store and the drain's band stage, and at D pins of the
-  dispatcher's queue::
+* ``clocks`` passes, and failed only because the pending row
+  ``cmu:clocks`` had nothing left to hold. Port skew is within 45.5 ps at
+  every corner (top-13: 61.9 ps over). The row is removed.
+* ``ir`` fails with no pending row: VDD drops 3.899% (27.3 mV) against
+  2.5%, where top-13 dropped 1.908% on the same grid. Every point below
+  2% lies in one row, the strip's first above tiles 6 and 7 (y = 166.6 um,
+  x = 370 to 510 um), where the east spine stage's registers and a clock
+  buffer stand in this placement. The cause is not yet traced; the row
+  ``cmu:ir`` now holds it. VSS drops 1.139%.
+
+Still open, each in ``signoff/pending``:
+
+* Setup passes at every corner (+31.1 ps at SS). Hold misses by 33.4 ps
+  at FF on 60 endpoints and by 19.2 ps at TT on 5, all at scan inputs of
+  the output FIFO's store and the drain's band stage, and at D pins of
+  the dispatcher's queue::
 
       fail hold/func/FF: -0.033363 ns (at least 0), u_output_fifo/out_data[20]$_DFFE_PP_/QN to u_output_fifo/u_queue/entries[720]$_DFFE_PP_/SI; 60 of 16676 endpoints miss
 
 * Slew misses on 173 pins at SS, worst 0.579 ns against 0.32 ns at
   ``u_drain_band/out_data[47]`` and at the climb repeaters' inputs, and
   about 0.49 ns on the output FIFO's control nets along the band. The
-  global routes had estimated none of them.
+  global routes had estimated none of them: one repeater a net leaves
+  segments of about 110 um, which routed in detail still reach 0.55 ns.
+* ``record``: the top is not signed off, so no ``--record`` run was made.
 
-So the global routes' parasitics hid both: hold met at +10 ps there and
-slew met, and both missed once the routes were extracted. The next run
-(top-15) adds a repair on the extracted detailed routes.
+So the global routes' parasitics hid both hold and slew: hold met at
++10 ps there, and slew met. top-15 tried a repair on the extracted
+detailed routes.
+
+Own checks
+----------
+
+Each ran on this run's final database and extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make clock-report-top`` (``runs/top-14-clock.txt``)
+     - PASS. clk port registers 465.8 to 517.9 ps at SS against a mean
+       of 494.1 ps over all registers; tile pins within 19.3 ps at SS
+       (top-13: 53.6 ps); aclk 49.5 ps later than its clk partners at SS
+       and 1.2 ps earlier at FF
+   * - ``make floorplan-check-top`` on the final database
+     - all passed
+   * - ``make slvt-top`` on the final database
+     - 3.9% SLVT of 46,495 cells
+   * - ``make near-critical-top``
+     - 4 setup endpoints within 40 ps of zero at SS (top-13: 24), against
+       2,324 cells that the ECO may touch
+   * - ``make scan-shift-top``
+     - PASS, 6 chains in 845 s
+   * - ``scripts/ir_budget.py``
+     - FAIL on VDD: 0.412% (tile-10) + 3.899% = 4.311%; VSS passes,
+       0.355% + 1.139%
+   * - ``make flat-timing``
+     - FAIL on the top's own hold misses at FF (-33.4 ps, flat and
+       abstract alike); met at SS (setup +30.7 ps, hold +1.3 ps). Into the
+       tiles: setup +30.7 ps flat against +50.8 ps on the abstract view at
+       SS, hold +6.5 ps flat against +9.9 ps at FF
+       (``runs/top-14-flat.txt``)
