@@ -18,6 +18,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 puts "eco: $start/6_final.odb, period [get_property [get_clocks clk] period] ps"
 
 source [file join [file dirname [info script]] .. flow report_slack.tcl]
+source [file join [file dirname [info script]] .. flow reroute.tcl]
 
 # Measure the frozen database
 cmu_report_slack eco "before "
@@ -80,43 +81,13 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $frozen] + $added - [llength [$block getInsts]]}]
 puts "eco: $added cells added, $resized resized, $removed removed"
 
-# Legalize the touched cells alone. Every other cell is locked while the
-# placer runs, because it would otherwise shift neighbours off their routes.
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $touched [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Take the wires off every signal net, so that the detailed router routes
-# them all again on their global routes. On the top, routing only the
-# nets of touched cells read up to 614,890 violations in the detailed
-# router's first pass, where a route from the global routes reads about
-# 600 (flow/cmu/route_repair.tcl, top-15).
-set nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr nets
-  }
-}
-puts "eco: $nets nets to route again"
+# Legalize the touched cells alone, and route every signal net again
+cmu_legalize_only $block $touched
+puts "eco: [cmu_unroute_signal_nets $block] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # Route in detail with the flow's settings
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set route_args [concat $route_args -verbose 1 \
+set route_args [concat [cmu_route_args] -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log]
 detailed_route {*}$route_args
 

@@ -19,6 +19,7 @@
 
 source [file join [file dirname [info script]] .. report_slack.tcl]
 source [file join [file dirname [info script]] scan_hold.tcl]
+source [file join [file dirname [info script]] .. reroute.tcl]
 
 set block [ord::get_db_block]
 
@@ -62,46 +63,21 @@ repair_timing -hold -hold_margin $route_hold_margin -setup_margin 5 \
 cmu_scan_hold_buffers $route_hold_margin route_scan_hold
 cmu_report_slack route_repair "estimated "
 
-# Legalize the new cells around the others, which stay locked
-set changed {}
-set locked {}
+# Legalize the new and resized cells around the others, which stay
+# locked, and route every signal net again
+set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    dict set changed $name $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Route every signal net again in detail on its global route. Routing
-# only the nets whose pins changed (602 here) read 90,998 violations a
-# tenth into the detailed router's first pass and 614,890 at four tenths,
-# as three such attempts on top-13 had; a detailed route from the global
-# routes reads about 600 at that point and converges in 27 minutes.
-set touched 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
-puts "route_repair: [llength $changed] new or resized cells, $touched nets routed again"
+cmu_legalize_only $block $changed
+puts "route_repair: [dict size $changed] new or resized cells, [cmu_unroute_signal_nets $block] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
 # Route in detail with the flow's settings
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args -verbose 1 \
+detailed_route {*}[cmu_route_args] -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_repair.log
 global_connect
 
