@@ -70,7 +70,11 @@ them ``drc``, ``lvs``, ``levels`` (on tile-10's run), ``goals``,
   2% lies in one row, the strip's first above tiles 6 and 7 (y = 166.6 um,
   x = 370 to 510 um), where the east spine stage's registers and a clock
   buffer stand in this placement. The cause is not yet traced; the row
-  ``cmu:ir`` now holds it. VSS drops 1.139%.
+  ``cmu:ir`` now holds it. VSS drops 1.139%. One reading of the grid
+  there (x = 370 to 510 um, y = 165.5 to 168 um): VDD has 199 vias and
+  VSS 241, on the same strap layers, which fits a VDD rail joined to the
+  grid through fewer vias than VSS, but does not yet show why top-13's
+  placement on the same grid dropped half as much.
 
 Still open, each in ``signoff/pending``:
 
