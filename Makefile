@@ -96,10 +96,11 @@ picture-tile: gds-tile
 check:
 	scripts/check.sh
 
-# Both levels from a clean checkout to GDS, their sign-off runs and the
-# project's own checks. It takes hours.
+# Both levels of both revisions from a clean checkout to GDS, their
+# sign-off runs, the project's own checks and the hand-off. It takes hours.
+# RELEASE=1 signs each level off with --release, for the release run.
 signoff:
-	scripts/check.sh --full
+	scripts/check.sh $(if $(RELEASE),--release,--full)
 
 clean-tile:
 	rm -rf $(TILE_WORK)

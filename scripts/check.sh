@@ -4,9 +4,14 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 full=0
-if [ "${1:-}" = "--full" ]; then
-  full=1
-fi
+release=()
+for argument in "$@"; do
+  case $argument in
+    --full) full=1 ;;
+    --release) full=1; release=(--release) ;;
+    *) echo "check: unknown argument $argument"; exit 2 ;;
+  esac
+done
 
 passed=0
 failed=0
@@ -72,9 +77,9 @@ if [ "$full" -eq 1 ]; then
   tile_final=build/cmu_tile/results/asap7/cmu_tile/base/6_final
   top_final=build/cmu/results/asap7/cmu/base/6_final
   step tile-gds make gds-tile views-tile timing-routed-tile picture-tile
-  step tile-signoff signoff_step signoff/cmu_tile.toml
+  step tile-signoff signoff_step signoff/cmu_tile.toml "${release[@]}"
   step top-gds make final-top
-  step top-signoff signoff_step signoff/cmu.toml
+  step top-signoff signoff_step signoff/cmu.toml "${release[@]}"
   step tile-floorplan make floorplan-check
   step top-floorplan make floorplan-check-top CHECK_ODB="$PWD/$top_final.odb"
   step tile-slvt make slvt-tile
@@ -86,6 +91,23 @@ if [ "$full" -eq 1 ]; then
   step clock-report-tile make clock-report-tile CLOCK_TILE_ODB="$PWD/$tile_final.odb" CLOCK_TILE_SPEF="$PWD/$tile_final.spef"
   step clock-report-top make clock-report-top CLOCK_TOP_ODB="$PWD/$top_final.odb" CLOCK_TOP_SPEF="$PWD/$top_final.spef"
   step ir-budget python3 scripts/ir_budget.py --tile build/signoff/cmu_tile/report.json --top build/signoff/cmu/report.json
+
+  # The 1.15 GHz revision: the timing ECO of each level on its routed
+  # database, the top on the ECO tile's views, and their sign-off runs
+  tile_eco=build/cmu_tile/results/asap7/cmu_tile/eco
+  top_eco=build/cmu/results/asap7/cmu/eco
+  step tile-eco make eco-tile eco-views-tile
+  step tile-eco-signoff signoff_step signoff/cmu_tile_eco.toml "${release[@]}"
+  step top-eco make eco-top
+  step top-eco-signoff signoff_step signoff/cmu_eco.toml "${release[@]}"
+  step eco-scan-shift make scan-shift-top SCAN_TILE_RESULTS="$PWD/$tile_eco" SCAN_TOP_RESULTS="$PWD/$top_eco" \
+    SCAN_WORK="$PWD/build/checks/scan-eco"
+  step eco-flat-timing make flat-timing FLAT_TILE_DIR="$PWD/build/signoff/cmu_tile_eco" \
+    FLAT_TOP_DIR="$PWD/build/signoff/cmu_eco" FLAT_TILE_VIEWS="$PWD/build/cmu_tile/views-eco" \
+    FLAT_WORK="$PWD/build/checks/flat-eco" FLAT_SDC="$PWD/eco/cmu_eco.sdc"
+  step eco-ir-budget python3 scripts/ir_budget.py --tile build/signoff/cmu_tile_eco/report.json \
+    --top build/signoff/cmu_eco/report.json
+  step handoff make handoff
 fi
 
 echo

@@ -6,20 +6,29 @@
 # bits from u_drain_west2 to u_drain_band climbed so about 170 um with no
 # repeater and reached the band at 0.50 ns of slew against 0.32 ns: the
 # placement's estimate runs straight across the tile and the repair saw no
-# fault. Each such net gets one repeater in the nearest gap, at the middle
-# of the northern row's height, before the scan chains are stitched.
+# fault. Each such net gets one repeater in the island of rows in the
+# nearest gap, at the middle of the northern row's height, before the scan
+# chains are stitched.
 
 source [file join [file dirname [info script]] geometry.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Gaps east of the northern tiles of columns 0 and 1
-set gaps {}
-foreach column {0 1} {
-  lappend gaps [expr {[lindex $column_x $column] + $tile_width + $column_gap / 2}]
+# Open the islands of rows in the gaps east of the northern tiles of
+# columns 0 and 1 (geometry.tcl), which global placement kept clear
+set gaps $island_gaps
+set opened 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box yMin] == round($island_bottom * $dbu) && [$box yMax] == round($island_top * $dbu)} {
+    odb::dbBlockage_destroy $blockage
+    incr opened
+  }
 }
-set climb_y [expr {$notch_y + $tile_height / 2}]
+if {$opened != [llength $gaps]} {
+  utl::error FLW 967 "climb_repeaters.tcl: found $opened island blockages, expected [llength $gaps]"
+}
 
 proc cmu_centre_y {inst dbu} {
   set box [$inst getBBox]
@@ -77,7 +86,9 @@ if {![llength $climbs]} {
   utl::error FLW 966 "climb_repeaters.tcl: no net climbs from the channel to the north band"
 }
 
-# One repeater a net, stacked 0.54 um apart about the middle of the gap
+# One repeater a net, in the island of the nearest gap: four columns 1.2 um
+# apart, one row after another from the island's foot
+set columns 4
 set index 0
 set per_gap [dict create]
 foreach climb $climbs {
@@ -90,9 +101,13 @@ foreach climb $climbs {
   }
   dict incr per_gap $gap_x
   set slot [expr {[dict get $per_gap $gap_x] - 1}]
-  set y [expr {$climb_y + (($slot % 2) ? 1 : -1) * 0.54 * (($slot + 1) / 2)}]
+  if {$slot >= $columns * $island_rows} {
+    utl::error FLW 968 "climb_repeaters.tcl: more climbing nets than the island at x = $gap_x holds"
+  }
+  set x [expr {$gap_x + 1.2 * ($slot % $columns - ($columns - 1) / 2.0) - 0.189}]
+  set y [expr {$island_bottom + 0.27 * ($slot / $columns)}]
   # Every load of the net lies in the band, so the repeater takes them all
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -location [list $gap_x $y] \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -location [list $x $y] \
     -buffer_name climb_repeater_$index
   incr index
 }

@@ -81,6 +81,16 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
 
+# On the global routes (post_global_route.tcl), hold keeps 30 ps, and 50 ps
+# at scan inputs in the north band, since top-14's extracted routes read
+# hold up to 43 ps worse there than the global routes' estimate did. Slew
+# and capacitance keep 30% and 20%: top-14's extracted routes read 0.46 ns
+# on nets that the estimate had within 0.32 ns.
+export CMU_GRT_HOLD_MARGIN = 30
+export CMU_BAND_HOLD_MARGIN = 50
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
 # Clock tree, on BUFx12 estimated on M5. Timing repair runs in POST_CTS_TCL,
 # after aclk is balanced to clk and the SDC is read again against the tree.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L

@@ -66,3 +66,18 @@ set channel_top $notch_y
 # North band above the northern row, west of the notch
 set band_bottom [expr {$notch_y + $tile_height}]
 set band_top $die_height
+
+# Islands of rows at mid-height in the gaps between the northern tiles of
+# columns 0 to 2, for the repeaters of nets and clock branches that climb
+# from the channel to the north band. The gaps' rows are cut (tiles.tcl),
+# so that without the islands such a repeater was legalized into the
+# channel or the band, at one end of a 165 um climb (top-14). An island of
+# 24 rows holds four columns of repeaters in each row.
+set island_rows 24
+set island_centre [expr {$notch_y + $tile_height / 2}]
+set island_bottom [expr {$island_centre - $island_rows * 0.27 / 2}]
+set island_top [expr {$island_centre + $island_rows * 0.27 / 2}]
+set island_gaps {}
+foreach column {0 1} {
+  lappend island_gaps [expr {[lindex $column_x $column] + $tile_width + $column_gap / 2}]
+}

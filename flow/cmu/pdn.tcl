@@ -31,7 +31,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Tiles: via stacks from the M7 straps down to each tile's M6 supply pins
+# Tiles: via stacks from the M7 straps down to each tile's M6 supply pins.
+# The halo keeps the top's straps 0.27 um from a tile's north and south
+# edges, inside the rows' 0.54 um: at 0.54 the M5 straps stopped above the
+# VDD rail of the first row over the southern tiles, which then reached the
+# grid only in the gaps, and top-14 dropped 3.9% along it.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells cmu_tile \
-  -halo {1.08 0.54 1.08 0.54}
+  -halo {1.08 0.27 1.08 0.27}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078

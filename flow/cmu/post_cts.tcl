@@ -254,16 +254,13 @@ dict for {head_name members} $band_branches {
 estimate_parasitics -placement
 
 # Drive the moved leaves from beside their node, through repeaters every
-# 40 um along the channel and two in the gap between the northern tiles
-# nearest to them, so that the branch is mostly cells and follows the
+# 40 um along the channel and one in the island of rows in the gap between
+# the northern tiles nearest to them (geometry.tcl), so that the branch is mostly cells and follows the
 # corners as the rest of the tree does. Then delay it until its FFT
 # registers see the edge 15 ps before the mean, averaged over both
 # corners, because the routed top-10 saw the band about 30 ps later than
 # its estimate after the tree.
-set gaps {}
-foreach column {0 1} {
-  lappend gaps [expr {[lindex $column_x $column] + $tile_width + $column_gap / 2}]
-}
+set gaps $island_gaps
 set index 0
 dict for {head_name placement} $band_drivers {
   lassign $placement node_x node_y load_pins leaf_x leaf_y
@@ -275,8 +272,7 @@ dict for {head_name placement} $band_drivers {
   }
   set repeaters [list \
     band_clock_${index}_band [list $leaf_x $leaf_y] \
-    band_clock_${index}_upper [list $gap_x [expr {$notch_y + 0.67 * $tile_height}]] \
-    band_clock_${index}_lower [list $gap_x [expr {$notch_y + 0.33 * $tile_height}]]]
+    band_clock_${index}_gap [list $gap_x [expr {$island_top - 0.81}]]]
   set steps [expr {int(ceil(abs($node_x - $gap_x) / 40.0))}]
   for {set step 0} {$step < $steps} {incr step} {
     lappend repeaters band_clock_${index}_channel_$step \

@@ -280,6 +280,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 cmu_report_slack post_global_route "after repair_design "
+
+# Hold on the global routes takes a wider margin than the flow's: on
+# top-14, endpoints met at +10 ps here missed by up to 20 ps in the
+# channel and 33 ps in the north band once routed and extracted
+set ::env(HOLD_SLACK_MARGIN) $::env(CMU_GRT_HOLD_MARGIN)
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
@@ -287,12 +292,14 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 cmu_report_slack post_global_route "after repair_timing "
 
-# Hold at scan inputs that the repair left
+# Hold at scan inputs that the repair left, with a wider margin in the
+# north band, whose clock climbs past the northern tiles
 source [file join [file dirname [info script]] scan_hold.tcl]
+source [file join [file dirname [info script]] geometry.tcl]
 set scan_buffers 0
 for {set round 0} {$round < 4} {incr round} {
   global_route -start_incremental
-  set added [cmu_scan_hold_buffers $::env(HOLD_SLACK_MARGIN) scan_hold]
+  set added [cmu_scan_hold_buffers $::env(HOLD_SLACK_MARGIN) scan_hold $::env(CMU_BAND_HOLD_MARGIN) [expr {$band_bottom - 2.0}]]
   if {$added} {
     detailed_placement
   }

@@ -62,8 +62,10 @@ set keep_outs [list \
   [list [lindex $right_x 4] $margin [lindex $column_x 5] $south_top] \
   [list [lindex $right_x 5] 0 $die_width $south_top] \
   [list 0 $notch_y [lindex $column_x 0] $band_bottom] \
-  [list [lindex $right_x 0] $notch_y [lindex $column_x 1] $band_bottom] \
-  [list [lindex $right_x 1] $notch_y [lindex $column_x 2] $band_bottom] \
+  [list [lindex $right_x 0] $notch_y [lindex $column_x 1] $island_bottom] \
+  [list [lindex $right_x 0] $island_top [lindex $column_x 1] $band_bottom] \
+  [list [lindex $right_x 1] $notch_y [lindex $column_x 2] $island_bottom] \
+  [list [lindex $right_x 1] $island_top [lindex $column_x 2] $band_bottom] \
   [list [lindex $right_x 2] $notch_y $notch_x $band_bottom]]
 
 # Cut each row around every keep-out that it crosses, keeping the pieces
@@ -99,3 +101,14 @@ foreach area $keep_outs {
   }
 }
 puts "tiles.tcl: $cut rows cut around [llength $keep_outs] keep-outs beside the tiles"
+
+# The islands between the northern tiles (geometry.tcl) keep their rows
+# for the climb's repeaters, which go in after global placement. A hard
+# blockage keeps global placement's own cells out of them until then, and
+# climb_repeaters.tcl removes it.
+foreach gap_x $island_gaps {
+  set island [odb::dbBlockage_create $block \
+    [expr {round(($gap_x - $column_gap / 2) * $dbu)}] [expr {round($island_bottom * $dbu)}] \
+    [expr {round(($gap_x + $column_gap / 2) * $dbu)}] [expr {round($island_top * $dbu)}]]
+  puts [format "tiles.tcl: island of rows at x = %.3f um, y = %.3f to %.3f um" $gap_x $island_bottom $island_top]
+}
