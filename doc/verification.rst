@@ -383,6 +383,64 @@ sample until the first write response, and ``axil_awready`` and
 ``axil_wready``, which depend on it, were X with it (edges 17 to 104 in the
 reset of eight edges).
 
+``make fourstate-netlist`` makes the same three runs with the same bench on
+the routed netlists: the top's ``6_final.v`` and the tile's, which the top
+instantiates eight times, with ``model/fakeregfile_64x64.v`` for the bank
+macros. The cell models are those of the scan shift simulation below,
+renamed for every VT and with 50 ps from clock to output, and physical
+cells that the PDK has no model for get empty ones. By default the
+netlists are those of the base revision (1.10 GHz). For the 1.15 GHz
+revision, set ``FOURSTATE_TOP_NETLIST`` and ``FOURSTATE_TILE_NETLIST`` to
+the ``6_final.v`` files under ``eco/`` and ``FOURSTATE_NETLIST_WORK`` to a
+folder of its own in place of ``build/checks/fourstate-netlist``. The
+compile takes about 40 s and each run three to four minutes. A run in
+which X spreads is many times slower, so the script stops each netlist run
+after 900 s (``--timeout``) and counts it as failed. For every output bit
+that a failed run shows X, the script names the cell that drives it,
+traced through buffers, inverters and the tile boundary.
+
+On the base revision all three runs fail on ``scan_out`` alone. Every
+other output is known at every sample, as in the RTL. Outside mode
+``shift``, ``scan_out[k]`` shows the last flop of chain ``k``, and four
+chains end on registers that take no reset. In the RTL ``scan_out`` is 0,
+so the RTL runs cannot show this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Last flop of the chain
+     - Known from
+   * - ``scan_out[0]``, ``scan_out[1]``, ``scan_out[2]``
+     - ``dsp_data_q`` bits 76, 93 and 148 of ``u_tile7``, the spine input
+       register
+     - The first beat at tile 7, the end-of-step marker (edge 125 after a
+       one-edge reset, edge 131 after eight edges)
+   * - ``scan_out[5]``
+     - ``axil_rdata[17]`` of ``u_regfile``, loaded only by a read
+     - The first read data (edge 21 after eight edges)
+   * - ``scan_out[3]``, ``scan_out[4]``
+     - ``drn_data[43]`` of ``u_tile7``, ``overflows[25]`` of
+       ``u_counters``
+     - The end of the internal reset
+
+The netlist check therefore fails. It can pass only when each chain ends
+on a register that is reset, or when the interface specification gives
+``scan_out`` no defined value outside mode ``shift`` and the bench is
+changed to match. The 1.15 GHz netlists have not been run.
+
+With the reset of ``axil_bvalid`` cut in a scratch copy of the top
+netlist (the reset input of the gate ahead of its flop tied to 1), both
+runs with a one-edge reset also failed on the write channel and the router
+link. The reset of eight edges was not run. ``axil_bvalid`` was X from the
+first sample and ``axil_awready`` and ``axil_wready`` from edge 13. The
+write of ``CTRL`` that followed left ``axil_bresp`` and ``rtr_ready`` X
+from edges 101 and 102, so the marker was never accepted. The script named
+``u_regfile/axil_bvalid`` as the driver of ``axil_bvalid``. Unlike the
+RTL run above, the netlist never recovered, because the gates keep an X
+that an ``if`` in the RTL resolves. Both runs stopped at the time limit,
+and without it the run at edge 5 took 54 minutes.
+
 Scan shift simulation
 ---------------------
 

@@ -17,10 +17,20 @@ SCAN_TOP_ODB ?= $(call scan_newest,$(SCAN_TOP_RESULTS))
 # script's default 900 s, which stopped the first run of the top's chains
 SCAN_TOP_TIMEOUT ?= 5400
 
-.PHONY: fourstate scan-shift-tile scan-shift-top
+# The four-state reset runs on the routed netlists of both levels. For the
+# 1.15 GHz revision, name the netlists under eco/ and a work folder of its own.
+FOURSTATE_TOP_NETLIST ?= $(CURDIR)/build/cmu/results/asap7/cmu/base/6_final.v
+FOURSTATE_TILE_NETLIST ?= $(CURDIR)/build/cmu_tile/results/asap7/cmu_tile/base/6_final.v
+FOURSTATE_NETLIST_WORK ?= $(CURDIR)/build/checks/fourstate-netlist
+
+.PHONY: fourstate fourstate-netlist scan-shift-tile scan-shift-top
 
 fourstate:
 	scripts/fourstate.sh --out $(CURDIR)/build/checks/fourstate
+
+fourstate-netlist:
+	scripts/fourstate.sh --netlist $(FOURSTATE_TOP_NETLIST) --tile-netlist $(FOURSTATE_TILE_NETLIST) \
+	  --out $(FOURSTATE_NETLIST_WORK)
 
 scan-shift-tile:
 	@test -n "$(SCAN_TILE_ODB)" || { echo "scan-shift-tile: no tile database with chains in $(SCAN_TILE_RESULTS)"; exit 1; }

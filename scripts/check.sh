@@ -85,6 +85,7 @@ if [ "$full" -eq 1 ]; then
   step tile-slvt make slvt-tile
   step top-slvt make slvt-top
   step fourstate make fourstate
+  step fourstate-netlist make fourstate-netlist
   step scan-shift-tile make scan-shift-tile
   step scan-shift-top make scan-shift-top
   step flat-timing make flat-timing
@@ -102,6 +103,8 @@ if [ "$full" -eq 1 ]; then
   step top-eco-signoff signoff_step signoff/cmu_eco.toml "${release[@]}"
   step eco-scan-shift make scan-shift-top SCAN_TILE_RESULTS="$PWD/$tile_eco" SCAN_TOP_RESULTS="$PWD/$top_eco" \
     SCAN_WORK="$PWD/build/checks/scan-eco"
+  step eco-fourstate-netlist make fourstate-netlist FOURSTATE_TOP_NETLIST="$PWD/$top_eco/6_final.v" \
+    FOURSTATE_TILE_NETLIST="$PWD/$tile_eco/6_final.v" FOURSTATE_NETLIST_WORK="$PWD/build/checks/fourstate-netlist-eco"
   step eco-flat-timing make flat-timing FLAT_TILE_DIR="$PWD/build/signoff/cmu_tile_eco" \
     FLAT_TOP_DIR="$PWD/build/signoff/cmu_eco" FLAT_TILE_VIEWS="$PWD/build/cmu_tile/views-eco" \
     FLAT_WORK="$PWD/build/checks/flat-eco" FLAT_SDC="$PWD/eco/cmu_eco.sdc"

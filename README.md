@@ -51,7 +51,7 @@ wires (top-15) traded them for a setup miss. Every miss stands in
 | Testbench | every run passes | 9 of 9 | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed in doc/verification.rst | `signoff run --only mutants` |
-| Four-state reset | no unknown control output after reset | none, in three reset runs | `make fourstate` |
+| Four-state reset | no unknown control output after reset | RTL: none, in three reset runs. Routed netlists: every output known but `scan_out`, whose chains end on registers without reset (four of six chains), so the netlist check fails | `make fourstate`, `make fourstate-netlist` (doc/verification.rst) |
 | Scan shift | every chain shifts | the tile's 4 chains and the top's 6 pass on the routed databases | `make scan-shift-top`, runs/tile-09, runs/top-14 |
 | Flat timing | met at both corners | fails on the top's own hold misses at FF (-33.4 ps); met at SS; into the tiles setup +30.7 ps at SS (the tile view reads +50.8 ps) and hold +6.5 ps at FF (view +9.9 ps) | `make flat-timing`, runs/top-14 |
 | Clock report | latency and skew at ports and tile pins | tile pins within 19.3 ps at SS; clk port registers 465.8 to 517.9 ps at SS | `make clock-report-top`, runs/top-14 |
@@ -68,14 +68,14 @@ which the project needs but does not contain.
 | Command | What it does |
 |---|---|
 | `make check` | The checks of every landing: the test command that CI runs |
-| `make signoff` | Both levels from a clean checkout to GDS, both sign-off runs and the project's own checks (hours) |
+| `make signoff` | Both levels of both revisions from a clean checkout to GDS, their sign-off runs, the project's own checks and the hand-off (hours); `make signoff RELEASE=1` signs off with `--release` |
 | `make synth-tile`, `make place-tile`, `make gds-tile` | Tile synthesis, placement through global placement, and the whole flow to GDS |
 | `make views-tile` | The routed tile's abstract and timing views, one corner a session |
 | `make synth-top`, `make place-top`, `make grt-top`, `make final-top` | The top on the tile's views, through placement, global routing or to GDS, with the routed tile's GDS merged |
 | `make picture-routed-top` | The picture of the routed top from its GDS |
 | `make picture-small-tile`, `make picture-small-top` | Small pictures of each level from its GDS: macros, cells and channels without the power grid |
 | `make handoff` | Both revisions' GDS, tile abstract and timing views, netlists, SPEF and SDC by mode, and the ECO scripts, under `build/handoff` |
-| `make fourstate`, `make scan-shift-tile`, `make scan-shift-top` | The four-state reset run and the scan shift simulations |
+| `make fourstate`, `make fourstate-netlist`, `make scan-shift-tile`, `make scan-shift-top` | The four-state reset runs on the RTL and on the routed netlists, and the scan shift simulations |
 | `make flat-timing`, `make clock-report-tile`, `make clock-report-top` | Flat timing across the tiles, clock latency and skew |
 | `make floorplan-check`, `make floorplan-check-top` | The floorplan and scan targets of each level |
 | `make slvt-tile`, `make slvt-top` | The SLVT share of each level |
