@@ -67,7 +67,11 @@ the test or run that covers the fault and whether it has run.
        no violation in detail, after 25 extra rounds. runs/top-14, which
        keeps the channel's margins over the slot's northwest corner where
        those last rounds were spent, converged after 11 rounds and routed
-       in detail with no violation.
+       in detail with no violation. On top-16's denser slot the slot's
+       region adjustments left 3-track cells along their edges and global
+       routing did not converge; without them runs/top-16 converged after
+       5 rounds and routed in detail with no violation, after eight passes
+       at the corner drain stage.
    * - DR-5
      - With equal rows and an 8 um channel the notch was 24.3% of the
        bounding box.
@@ -122,8 +126,11 @@ the test or run that covers the fault and whether it has run.
        top of runs/top-13 drops 1.908% on VDD and 0.795% on VSS from the
        bump array, within its 2.0%, on the tile of runs/tile-09 (0.412%
        and 0.355%). On the same grid runs/top-14 drops 3.899% on VDD, in
-       the strip's first row above tiles 6 and 7, and 1.139% on VSS: the
-       VDD share is missed again and the cause is not yet traced.
+       the strip's first row above tiles 6 and 7, and 1.139% on VSS. The
+       tile grid's halo had stopped the M5 straps above that row's VDD
+       rail. With the halo at 0.27 um, runs/top-16 drops 1.38% on VDD and
+       1.98% on VSS, both worst in the repeater island between the
+       northern tiles.
    * - DR-11
      - At 869 ps the A stage has less time than the plan's 600 ps,
        which did not say whether it included the macro.
@@ -153,9 +160,9 @@ the test or run that covers the fault and whether it has run.
        the script failed for want of a top report on runs/top-10. At
        1.10 GHz it passes on runs/tile-09 and runs/top-13: 0.412% and
        1.908% sum to 2.320% on VDD. On runs/tile-10 and runs/top-14 it
-       fails: 0.412% and 3.899% sum to 4.311% on VDD. The 1.15 GHz
-       revision of the top has not been run, so the split at its power
-       stays open.
+       failed: 0.412% and 3.899% sum to 4.311% on VDD. On runs/top-16 it
+       passes with 1.79% on VDD and 2.34% on VSS. The 1.15 GHz revision of
+       the top has not been run, so the split at its power stays open.
    * - R2-2
      - ``rst_n`` low for one ``clk`` cycle at an edge without an
        ``aclk`` edge reset the ``clk`` copy of a command toggle but not

@@ -10,23 +10,21 @@ the northeast quarter of its bounding box.
 
 ![The routed tile (tile-09), macros in red and cells in blue, drawn without the power grid](runs/tile-09-tile.png)
 
-![The routed top (top-14), drawn the same way, with each tile from its own GDS](runs/top-14-top.png)
+![The routed top (top-16), drawn the same way, with each tile from its own GDS](runs/top-16-top.png)
 
 The design is **not signed off**. The RTL is frozen at commit `c8f92bf`
 (specification, RTL changes and the freeze). The tile rebuilt from it
 gives SIGNOFF PASS in both modes (tile-09, rebuilt with the same figures
 as tile-10, runs/signoff.csv), and so does its 1.15 GHz revision, which
-needs no repair at 869.6 ps (eco-tile-01, eco-tile-02). The top of record,
-top-14, is built on that tile and routed to GDS with no overflow and no
-routing violation. Its whole sign-off run in both modes passes 25 checks,
-among them setup at every corner, port skew (`clocks`, open since top-10),
-`power`, `rtl`, `drc`, `lvs`, `levels` and `goals`. It is not signed off:
-hold misses by 33.4 ps at FF on 60 scan and queue endpoints, 173 pins miss
-the slew limit on the drain's climb to the north band and along it, and
-VDD drops 3.90% in one row of the strip (top-13: 1.91%). The global
-routes' estimate showed none of these misses, and a repair on the routed
-wires (top-15) traded them for a setup miss. Every miss stands in
-`signoff/pending` with its figure.
+needs no repair at 869.6 ps (eco-tile-01, eco-tile-02). The top of record
+is top-16, built on that tile and routed to GDS with no overflow and no
+routing violation. Its whole sign-off run in both modes meets hold at
+every corner, the IR-drop limit and every check but four: setup misses by
+10.5 ps at SS on 12 endpoints behind `fft_ready` (where top-14 met setup
+and missed hold by 33.4 ps), one pin misses the slew limit (top-14: 173),
+two register clock pins miss the clock slew limit, and `record` waits for
+a signed-off database. Every miss stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
@@ -36,27 +34,27 @@ wires (top-15) traded them for a setup miss. Every miss stands in
 | A stage at 869 ps, routed tile (DR-11) | met | +49.8 ps (+89.8 ps at 909 ps) | runs/tile-09 |
 | Core clock, tile, placed at SS | WNS no worse than -45 ps | +81.9 ps (+41.9 ps at 869 ps) | runs/tile-05 |
 | Core clock, top, placed at SS | WNS no worse than -45 ps | -43.1 ps on the frozen RTL (top-13: -27.9 ps) | runs/top-14 |
-| Core clock, top, routed | 909 ps | setup met at every corner (+31.1 ps at SS); hold -33.4 ps at FF on 60 endpoints, -19.2 ps at TT on 5: open (top-13: -69.4 ps on 117) | runs/top-14, sign-off |
-| Top global route (DR-4) | no overflow in the channel and strip | 0 on every layer after 11 extra rounds (top-13: 25; top-11: 406 at the corner drain stage) | runs/top-14 |
+| Core clock, top, routed | 909 ps | hold met at every corner; setup -10.5 ps at SS on 12 endpoints from `fft_ready`: open (top-14: setup +31.1 ps, hold -33.4 ps at FF on 60 endpoints) | runs/top-16, sign-off |
+| Top global route (DR-4) | no overflow in the channel and strip | 0 on every layer after 5 extra rounds, without the slot's region adjustments (top-14: 11) | runs/top-16 |
 | Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record and goals among them | runs/tile-09, runs/tile-10 (runs/tile-10-signoff.txt) |
-| Top sign-off, both modes | SIGNOFF PASS | 25 checks pass (drc, lvs, levels, goals, power and rtl among them) and clocks passes too; slack (hold), electrical (slew), ir and record open. The run read SIGNOFF FAIL because clocks still had its pending row, now removed, and ir had none | runs/top-14 (runs/top-14-signoff.txt) |
-| Port skew at the top | at most 45.5 ps | met at every corner: clk port registers 465.8 to 517.9 ps at SS against a mean of 494.1 ps (top-13: 61.9 ps over) | runs/top-14, sign-off |
-| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% | at 1.10 GHz VDD 0.41% + 3.90% = 4.31%: fail, in one row of the strip (top-13: 1.91%, sum 2.32%); VSS 0.36% + 1.14% = 1.49%; the 1.15 GHz top is not run | runs/tile-10, runs/top-14, `scripts/ir_budget.py` |
+| Top sign-off, both modes | SIGNOFF PASS | every check passes but slack (setup), electrical (one slew pin), clocks (clock slew on two pins) and record, all pending | runs/top-16 (runs/top-16-signoff.txt) |
+| Port skew at the top | at most 45.5 ps | met at every corner: clk port registers 459.2 to 503.2 ps at SS against a mean of 490.9 ps | runs/top-16, sign-off |
+| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% | at 1.10 GHz VDD 0.41% + 1.38% = 1.79%, VSS 0.36% + 1.98% = 2.34%: pass (top-14: VDD 3.90%); the 1.15 GHz top is not run | runs/tile-10, runs/top-16, `scripts/ir_budget.py` |
 | Sustained import rate | 350 atoms per 1,000 cycles | 373 at 5 lanes | bench run `workload` |
 | Tile size | about 27,000 cells | 35,408 cells routed, 31,781 synthesized, at 5 lanes | runs/tile-09 |
-| Top size | about 16,000 cells | 42,927 synthesized from the frozen RTL; 46,495 cells routed without taps and fill (with the tree and repair buffers) | runs/top-14 |
+| Top size | about 16,000 cells | 42,927 synthesized from the frozen RTL; 61,239 cells routed without fill (top-14: 49,494), 17,338 of them repair buffers, most for hold | runs/top-16 |
 | Tile utilization | 52% | 55.0% routed | runs/tile-08 |
-| SLVT share | at most 32% of cells at each level | 0.2% in the routed tile, 3.9% in the routed top | runs/tile-10, runs/top-14 |
+| SLVT share | at most 32% of cells at each level | 0.2% in the routed tile, 2.2% in the routed top | runs/tile-10, runs/top-16 |
 | Channel and strip width | at most 10 um | 9.984 um | runs/top-10 |
 | Testbench | every run passes | 9 of 9 | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed in doc/verification.rst | `signoff run --only mutants` |
 | Four-state reset | no unknown control output after reset | RTL: none, in three reset runs. Routed netlists: every output known but `scan_out`, whose chains end on registers without reset (four of six chains), so the netlist check fails | `make fourstate`, `make fourstate-netlist` (doc/verification.rst) |
-| Scan shift | every chain shifts | the tile's 4 chains and the top's 6 pass on the routed databases | `make scan-shift-top`, runs/tile-09, runs/top-14 |
-| Flat timing | met at both corners | fails on the top's own hold misses at FF (-33.4 ps); met at SS; into the tiles setup +30.7 ps at SS (the tile view reads +50.8 ps) and hold +6.5 ps at FF (view +9.9 ps) | `make flat-timing`, runs/top-14 |
-| Clock report | latency and skew at ports and tile pins | tile pins within 19.3 ps at SS; clk port registers 465.8 to 517.9 ps at SS | `make clock-report-top`, runs/top-14 |
+| Scan shift | every chain shifts | the tile's 4 chains and the top's 6 pass on the routed databases | `make scan-shift-top`, runs/tile-09, runs/top-16 |
+| Flat timing | met at both corners | on top-14: fails on the top's own hold misses at FF (-33.4 ps); into the tiles setup +30.7 ps at SS and hold +6.5 ps at FF. Not run on top-16 | `make flat-timing`, runs/top-14 |
+| Clock report | latency and skew at ports and tile pins | tile pins within 38.2 ps at SS (top-14: 19.3 ps); clk port registers 459.2 to 503.2 ps at SS | `make clock-report-top`, runs/top-16 |
 | 1.15 GHz ECO, tile | SIGNOFF PASS at 869.6 ps, at most 5% of instances touched | SIGNOFF PASS, 30 checks: setup +29.4 ps, hold +10.4 ps, 0 instances touched | runs/eco-tile-01, runs/eco-tile-02 |
-| 1.15 GHz ECO, top | SIGNOFF PASS at 869.6 ps | not run (`make eco-top` and signoff/cmu_eco.toml are written); 4 setup endpoints of the routed top lie within 40 ps of zero at SS, against 2,324 cells that 5% allows | runs/top-14 |
+| 1.15 GHz ECO, top | SIGNOFF PASS at 869.6 ps | not run (`make eco-top` and signoff/cmu_eco.toml are written); 138 setup endpoints of the routed top lie within 40 ps of zero at SS, against 2,907 cells that 5% allows | runs/top-16 |
 
 ## Using it
 
@@ -94,11 +92,8 @@ with its figure. None of its rows is a fault of the command itself.
 The top of the 1.15 GHz revision has not been run, nor has `make signoff`
 over both revisions. The repair on the routed top
 (`flow/cmu/route_repair.tcl`) is not a flow step: its one run (top-15)
-left setup at -25.9 ps. top-14 is the top of record. The committed flow
-is top-14's, but for the scan-input delay loop of
-`flow/cmu/post_global_route.tcl`, which was moved into a shared proc
-after top-14 ran and found no scan input to delay there; a `make
-final-top` rebuild has not been run to show that it gives top-14 again.
+left setup at -25.9 ps. top-16 is the top of record, and the committed
+flow is its flow.
 
 ## Documents
 
