@@ -160,8 +160,11 @@ Own checks
      - PASS, 6 chains
    * - ``scripts/ir_budget.py``
      - PASS: VDD 0.412% (tile-10) + 1.381% = 1.793%; VSS 0.355% + 1.980% = 2.335%
-   * - ``make flat-timing``
-     - not run on top-16
+   * - ``make flat-timing`` (``runs/top-16-flat.txt``)
+     - FAIL. Setup at SS -13.9 ps flat into tile 0 through its inputs,
+       where the tile's view reads +7.3 ps, and the top's own -10.5 ps;
+       hold at FF -0.6 ps flat into tile 7 through its inputs, where the
+       view reads +9.9 ps
 
-Not run on top-16: flat timing, the four-state runs on its netlist, and
-the 1.15 GHz ECO.
+Not run on top-16: the four-state runs on its netlist and the 1.15 GHz
+ECO.

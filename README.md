@@ -51,7 +51,7 @@ figure.
 | Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed in doc/verification.rst | `signoff run --only mutants` |
 | Four-state reset | no unknown control output after reset | RTL: none, in three reset runs. Routed netlists: every output known but `scan_out`, whose chains end on registers without reset (four of six chains), so the netlist check fails | `make fourstate`, `make fourstate-netlist` (doc/verification.rst) |
 | Scan shift | every chain shifts | the tile's 4 chains and the top's 6 pass on the routed databases | `make scan-shift-top`, runs/tile-09, runs/top-16 |
-| Flat timing | met at both corners | on top-14: fails on the top's own hold misses at FF (-33.4 ps); into the tiles setup +30.7 ps at SS and hold +6.5 ps at FF. Not run on top-16 | `make flat-timing`, runs/top-14 |
+| Flat timing | met at both corners | fails on top-16: setup -13.9 ps at SS into tile 0 (the tile view reads +7.3 ps) and the top's own -10.5 ps; hold -0.6 ps at FF into tile 7 (the view reads +9.9 ps; top-14: hold -33.4 ps at FF on the top's own paths) | `make flat-timing`, runs/top-16 |
 | Clock report | latency and skew at ports and tile pins | tile pins within 38.2 ps at SS (top-14: 19.3 ps); clk port registers 459.2 to 503.2 ps at SS | `make clock-report-top`, runs/top-16 |
 | 1.15 GHz ECO, tile | SIGNOFF PASS at 869.6 ps, at most 5% of instances touched | SIGNOFF PASS, 30 checks: setup +29.4 ps, hold +10.4 ps, 0 instances touched | runs/eco-tile-01, runs/eco-tile-02 |
 | 1.15 GHz ECO, top | SIGNOFF PASS at 869.6 ps | not run (`make eco-top` and signoff/cmu_eco.toml are written); 138 setup endpoints of the routed top lie within 40 ps of zero at SS, against 2,907 cells that 5% allows | runs/top-16 |
