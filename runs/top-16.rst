@@ -110,7 +110,10 @@ The whole run in both modes (``runs/top-16-signoff.txt``):
    * - ``clocks``
      - pass
      - clock slew 188 ps against 60 ps at TT on two register clock pins
-       of the dispatcher, not yet traced
+       of the dispatcher. ``u_dispatch/credits[20]`` hangs directly on
+       the tree's level-5 net ``clknet_5_1_0_clk_regs``, beside seven leaf
+       buffers, about 95 um from its driver; which step put it there is
+       not yet traced
    * - ``drc``, ``lvs``
      - pass
      - pass
