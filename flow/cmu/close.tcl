@@ -32,8 +32,12 @@
 # 4. what setup still misses is sized and buffered, then hold is repaired;
 #    the tiles' clock pins carry extra uncertainty in this session only, the
 #    gap between their views and flat timing (tile_margin.tcl);
-# 5. new and resized cells are legalized around the locked rest, and only
-#    the nets whose pins changed are routed again.
+# 5. a long two-pin net on a path that still misses setup gets guides on
+#    the top two routing layers (top-17's flat miss into tile 0 came from a
+#    164 um climb on M3, beside the tile where no cell can stand);
+# 6. new and resized cells are legalized around the locked rest, and only
+#    the nets whose pins changed, and the long nets of step 5, are routed
+#    again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -234,14 +238,24 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 cmu_report_slack close "repaired, estimated "
 
-# Sort the cells, legalize the new and resized ones around the locked
-# rest, and route again only the nets with a pin on them
+# 5. Long two-pin nets on the paths that still miss setup, with the tiles'
+#    extra uncertainty, take the top two routing layers
+set high_length [cmu_close_setting CMU_CLOSE_HIGH_LENGTH 100]
+set high_nets [cmu_long_nets_on_paths $block $setup_margin $high_length]
+puts "close: [llength $high_nets] nets longer than $high_length um on paths below the setup margin"
+foreach net $high_nets {
+  puts "close: long net [$net getName]"
+}
+
+# 6. Sort the cells, legalize the new and resized ones around the locked
+#    rest, and route again only the nets with a pin on them and the long
+#    nets
 set changes [cmu_sort_changes $block $masters]
 puts "close: [dict get $changes added] cells added, [dict get $changes resized] resized, [dict get $changes swapped] swapped to another threshold voltage, [dict get $changes removed] removed"
 if {[dict get $changes removed]} {
   utl::error FLW 971 "close.tcl: [dict get $changes removed] cells were removed, which the round does not allow"
 }
-cmu_reroute_moved $block [dict get $changes moved] close {}
+cmu_reroute_moved $block [dict get $changes moved] close {} $high_nets
 
 # Fill, and connect the new cells to the grid
 filler_placement $::env(FILL_CELLS)
