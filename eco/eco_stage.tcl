@@ -46,7 +46,7 @@ puts [format "eco: worst setup %.1f ps against a margin of %s, worst hold %.1f p
   $setup_worst $setup_margin $hold_worst $hold_margin]
 
 set block [ord::get_db_block]
-if {![llength $repair_args]} {
+if {![llength $repair_args] && !([info exists ::env(ECO_MOVES_TCL)] && $::env(ECO_MOVES_TCL) ne "")} {
   puts "eco: no repair needed, the frozen database is written unchanged"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -71,15 +71,53 @@ if {"-setup" in $repair_args} {
   repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -verbose
   cmu_report_slack eco "after Vt swaps "
 }
-repair_timing {*}$repair_args -setup_margin $setup_margin -hold_margin $hold_margin \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-cmu_report_slack eco "repaired "
+if {[llength $repair_args]} {
+  repair_timing {*}$repair_args -setup_margin $setup_margin -hold_margin $hold_margin \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  cmu_report_slack eco "repaired "
+}
+
+# Cells that a level's move list places elsewhere (ECO_MOVES_TCL sets
+# eco_moves: instance, x and y in um), such as the top's clock repeaters
+# at the end of an IR-limited rail
+set eco_moved [dict create]
+if {[info exists ::env(ECO_MOVES_TCL)] && $::env(ECO_MOVES_TCL) ne ""} {
+  source $::env(ECO_MOVES_TCL)
+  set dbu [$block getDbUnitsPerMicron]
+  foreach move $eco_moves {
+    lassign $move name x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 982 "eco: the move list names $name, which the frozen database lacks"
+    }
+    set box [$inst getBBox]
+    puts [format "eco: move %s from (%.3f, %.3f) to (%.3f, %.3f)" $name \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $x $y]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    dict set eco_moved $name $inst
+  }
+}
+
+# Long two-pin nets on paths that still miss setup take the top two
+# routing layers, where the global router had laid them lower
+# (cmu_guide_high in reroute.tcl)
+set high_length 100
+if {[info exists ::env(ECO_HIGH_LENGTH)] && $::env(ECO_HIGH_LENGTH) ne ""} {
+  set high_length $::env(ECO_HIGH_LENGTH)
+}
+set high_nets [cmu_long_nets_on_paths $block $setup_margin $high_length]
+puts "eco: [llength $high_nets] nets longer than $high_length um on paths below the setup margin"
+foreach net $high_nets {
+  puts "eco: long net [$net getName]"
+}
 
 # Legalize the new and resized cells alone, and route again only the nets
-# with a pin on them
+# with a pin on them and the long nets
 set changes [cmu_sort_changes $block $frozen]
 puts "eco: [dict get $changes added] cells added, [dict get $changes resized] resized, [dict get $changes swapped] swapped to another threshold voltage, [dict get $changes removed] removed"
-cmu_reroute_moved $block [dict get $changes moved] eco {}
+set moved [dict merge [dict get $changes moved] $eco_moved]
+cmu_reroute_moved $block $moved eco {} $high_nets
 
 # Mend antennas that the new wires bring
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {

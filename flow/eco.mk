@@ -74,7 +74,8 @@ $(TILE_WORK)/views-$(ECO_VARIANT)/cmu_tile.lef:
 eco-top: $(TOP_RESULTS)/6_final.odb $(TILE_WORK)/views-$(ECO_VARIANT)/cmu_tile.lef
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_stage.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_START=$(TOP_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_ROUTING_TCL=$(CURDIR)/flow/cmu/routing_layers.tcl ECO_MARGIN_TCL=$(CURDIR)/flow/cmu/tile_margin.tcl
+	  ECO_ROUTING_TCL=$(CURDIR)/flow/cmu/routing_layers.tcl ECO_MARGIN_TCL=$(CURDIR)/flow/cmu/tile_margin.tcl \
+	  ECO_MOVES_TCL=$(CURDIR)/eco/cmu_eco_moves.tcl
 	$(ECO_TOP_FLOW) do-6_report
 	$(ECO_TOP_FLOW) do-gds
 	cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_final.sdc
