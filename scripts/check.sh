@@ -82,8 +82,8 @@ if [ "$full" -eq 1 ]; then
   step top-signoff signoff_step signoff/cmu.toml "${release[@]}"
   step tile-floorplan make floorplan-check
   step top-floorplan make floorplan-check-top CHECK_ODB="$PWD/$top_final.odb"
-  step tile-slvt make slvt-tile
-  step top-slvt make slvt-top
+  step tile-slvt env SLVT_DESIGN="$PWD/$tile_final.odb" make slvt-tile
+  step top-slvt env SLVT_DESIGN="$PWD/$top_final.odb" make slvt-top
   step fourstate make fourstate
   step fourstate-netlist make fourstate-netlist
   step scan-shift-tile make scan-shift-tile
