@@ -98,7 +98,10 @@ first row above tiles 6 and 7, whose VDD rail the grid's straps did not
 reach. runs/top-16, whose straps reach that rail,
 drops 1.38% on VDD and 1.98% on VSS (460.4 mW), both worst in the
 repeater island between the northern tiles, so the sum stays within 2.5%
-on each rail. The drop at the 1.15 GHz power has not been computed.
+on each rail; runs/top-18, the top of record, drops the same. At the
+1.15 GHz power the ECO revision's top (runs/eco-top-02) drops 1.10% on
+VDD and 1.51% on VSS, after its ECO moved two clock repeaters off the end
+of the island's most loaded VSS rail (runs/eco-top-01 read 2.07% there).
 
 The library corners are those of the ASAP7 standard cells.
 
@@ -160,13 +163,13 @@ own insertion delay. The top balances each tile's clock pin to the top's
 registers with a buffer and a delay chain, and the tile's registers are
 balanced to the tile's clock pin.
 
-In runs/top-17, the top of record, the mean latency of ``clk`` over all
+In runs/top-18, the top of record, the mean latency of ``clk`` over all
 7,654 registers of the top is 491.5 ps at the slow corner and 320.7 ps at
-the fast corner. The ``clk`` port registers range from 459.7 to 504.6 ps
+the fast corner. The ``clk`` port registers range from 459.7 to 504.1 ps
 at the slow corner, within the specification's port skew at every
 corner, and the ``aclk`` port registers from 525.1 to 531.7 ps. The eight
 tile clock pins lie within 38.3 ps of each other at the slow corner and
-29.3 ps at the fast corner (runs/top-17-clock.txt). The latency and skew of the released database are given in the
+29.3 ps at the fast corner (runs/top-18-clock.txt). The latency and skew of the released database are given in the
 README's targets table.
 
 Port budgets
@@ -386,10 +389,10 @@ input or failed session, with a line that starts with ``handoff: FAIL``
 or with the failing tool's error. ``SHA256SUMS`` is written last, so a
 revision folder without it is incomplete. The ECO revision fails in the
 same way when its databases or ``eco/`` are missing, so ``make handoff``
-fails until the ECO has been run on both levels. The base revision has
-been written from the databases of tile-10 and top-14, and the ECO
-revision has not been written. Neither has been written from top-16 or
-top-17.
+fails until the ECO has been run on both levels. Both revisions were
+last written from the databases of record: the base revision from tile-10
+and top-18, the ECO revision from eco-tile-02 and eco-top-02, each
+ending with its ``SHA256SUMS``.
 
 Checking the integration
 ------------------------
@@ -422,8 +425,11 @@ sign-off outputs of both levels.
 In runs/top-14 the tile's view was optimistic at the tile inputs by
 20.1 ps of setup at the slow corner and 3.4 ps of hold at the fast
 corner, against the flat netlists (runs/top-13: 20.9 ps and 0.8 ps;
-runs/top-10: 21.7 ps and 2.0 ps). Leave that much margin at the tile
-boundary when you time the top on the tile's views.
+runs/top-10: 21.7 ps and 2.0 ps), and in runs/top-18 by 21.2 ps of
+setup at the slow corner and 11.1 ps of hold at the fast corner
+(runs/top-18-flat.txt). Leave that much margin at the tile boundary when
+you time the top on the tile's views. top-18 meets both flat: setup
++13.2 ps at SS and hold +6.2 ps at FF.
 
 ``make clock-report-top`` reports the latency of each clock at the
 top's port registers and at every register, and the arrival of ``clk``
@@ -433,9 +439,10 @@ every chain of the routed top.
 What was not checked
 --------------------
 
-* The top is not signed off. Its misses stand in ``signoff/pending``
-  with their figures.
-* The top's static drop has been computed at 1.10 GHz only.
+* The four-state reset run on the routed netlists of both revisions
+  sees ``scan_out`` unknown for about 114 cycles after reset, outside
+  mode ``shift`` (``signoff/pending``, ``fourstate_netlist``). Don't
+  compare ``scan_out`` before the first shift.
 * Timing through the bank macros rests on the typical-only view (above).
 * The extraction has one set of rules, so no RC corner is analysed
   beyond it.
@@ -444,4 +451,6 @@ What was not checked
 * In runs/top-13, as in runs/top-10, the top's DRC covered 375 of the
   die's 1,872 windows.
 * The hand-off has no abstract or timing model of the top itself.
-* The ECO revision has not been built.
+* No release run (``make signoff RELEASE=1`` from a clean checkout) has
+  been made; each database of record was built and signed off in its own
+  run (README).

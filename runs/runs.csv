@@ -46,3 +46,5 @@ top-16,cmu,5_1_grt,-40.3,-80.2,28.0,0,n/a,180133,n/a
 top-16,cmu,6_final,-19.4,-199.1,8.0,0,0,180133,61239
 top-17,cmu,6_final,4.2,0.0,7.7,0,0,180133,61264
 eco-top-01,cmu,eco 6_final,-38.1,-40.0,10.0,0,0,180133,61290
+top-18,cmu,6_final,10.6,0.0,7.7,0,0,180133,61264
+eco-top-02,cmu,eco 6_final,11.3,0.0,10.0,0,0,180133,61290

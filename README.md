@@ -10,55 +10,71 @@ the northeast quarter of its bounding box.
 
 ![The routed tile (tile-09), macros in red and cells in blue, drawn without the power grid](runs/tile-09-tile.png)
 
-![The routed top (top-17), drawn the same way, with each tile from its own GDS](runs/top-17-top.png)
+![The routed top (top-18), drawn the same way, with each tile from its own GDS](runs/top-18-top.png)
 
 The RTL is frozen at commit `c8f92bf` (specification, RTL changes and the
-freeze). At 1.10 GHz both levels are signed off: the tile rebuilt from it
-gives SIGNOFF PASS in both modes (tile-09, tile-10), and the top of
-record, top-17, gives SIGNOFF PASS in both modes with 30 checks, `record`
-and `goals` among them (runs/top-17, runs/signoff.csv). top-17 is
-top-16's route taken through the flow's new closing round on the routed
-database (`flow/cmu/close.tcl`), which swapped 21 cells to another
-threshold voltage, added 25 cells and routed 50 nets again.
+freeze). Both revisions are signed off at both levels, each database in a
+run of its own:
 
-Open at 1.10 GHz are two of the project's own checks: flat timing misses
-setup on one path into tile 0's scan input, and the four-state run on the
-routed netlists sees `scan_out` unknown after reset (both in
-`signoff/pending`). At 1.15 GHz the tile's ECO passes with nothing to
-repair, and the top's ECO (eco-top-01, 44 instances touched) misses setup
-by 13.1 ps on that same scan input path and the top's VSS drop share by
-0.07 points, so the 1.15 GHz revision is not signed off. `make signoff` over
-both revisions and the release run have not been run.
+- 1.10 GHz: the tile (tile-10) gives SIGNOFF PASS in both modes, and the
+  top of record, top-18, gives SIGNOFF PASS in both modes (runs/top-18).
+  top-18 is top-16's route taken through the flow's closing round on the
+  routed database (`flow/cmu/close.tcl`, flow at commit `3a9ce19`), which
+  swapped 21 cells to another threshold voltage, added 25 cells, routed
+  51 nets again and laid the one long net of a failing path,
+  `scan_in[1]`'s climb beside tile 0, on M7 and M6.
+- 1.15 GHz: the tile's ECO (eco-tile-02) passes with nothing to repair,
+  and the top's ECO on top-18 (eco-top-02, ECO stage at commit `d956a93`)
+  gives SIGNOFF PASS in both modes with `frozen` among the passed checks,
+  touching 60 of 61,264 instances (0.10%). Two of those are clock
+  repeaters that it moved off the end of an IR-limited rail, which the
+  sign-off configuration's `[frozen]` table lists under `except`, with its
+  reason (runs/eco-top-02).
+
+Open are the four-state reset run on the routed netlists of both
+revisions, which sees `scan_out` unknown for about 114 cycles after reset
+because four of six chains end on registers without reset
+(`signoff/pending`), and the release run: `make signoff RELEASE=1` from a
+clean checkout, which rebuilds both levels of both revisions in one run,
+has not been run.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, tile, routed at SS | 909 ps | setup +68.8 ps, hold +10.4 ps at FF | runs/tile-09 and runs/tile-10, sign-off |
-| A stage at 869 ps, routed tile (DR-11) | met | +49.8 ps (+89.8 ps at 909 ps) | runs/tile-09 |
-| Core clock, tile, placed at SS | WNS no worse than -45 ps | +81.9 ps (+41.9 ps at 869 ps) | runs/tile-05 |
-| Core clock, top, placed at SS | WNS no worse than -45 ps | -43.1 ps on the frozen RTL (top-13: -27.9 ps) | runs/top-14 |
-| Core clock, top, routed | 909 ps | setup +6.8 ps at SS, hold +7.7 ps at FF, both modes (top-16: setup -10.5 ps; top-14: hold -33.4 ps at FF) | runs/top-17, sign-off |
-| Top global route (DR-4) | no overflow in the channel and strip | 0 on every layer after 5 extra rounds, without the slot's region adjustments (top-14: 11) | runs/top-16 |
-| Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record and goals among them | runs/tile-09, runs/tile-10 (runs/tile-10-signoff.txt) |
-| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record and goals among them | runs/top-17 (runs/top-17-signoff.txt, runs/top-17-signoff-confirm.txt) |
-| Port skew at the top | at most 45.5 ps | met at every corner: 31.2 ps at SS; clk port registers 459.7 to 504.6 ps at SS | runs/top-17, sign-off |
-| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% | at 1.10 GHz VDD 0.41% + 1.38% = 1.79%, VSS 0.36% + 1.98% = 2.34%: pass (top-14: VDD 3.90%). At 1.15 GHz (eco-tile-02, eco-top-01) VDD 0.42% + 1.44% = 1.86% passes; VSS top 2.07% misses its 2.0% (sum 2.43%), pending `ir_budget_eco` | runs/tile-10, runs/top-17, runs/eco-top-01, `scripts/ir_budget.py` |
-| Sustained import rate | 350 atoms per 1,000 cycles | 373 at 5 lanes | bench run `workload` |
-| Tile size | about 27,000 cells | 35,408 cells routed, 31,781 synthesized, at 5 lanes | runs/tile-09 |
-| Top size | about 16,000 cells | 42,927 synthesized from the frozen RTL; 61,264 cells routed without fill (top-14: 49,494): top-16's 61,239, of them 17,338 repair buffers, most for hold, and the closing round's 25 | runs/top-16, runs/top-17 |
-| Tile utilization | 52% | 55.0% routed | runs/tile-08 |
-| SLVT share | at most 32% of cells at each level | 0.2% in the routed tile, 2.2% in the routed top and in its 1.15 GHz ECO | runs/tile-10, runs/top-17, runs/eco-top-01 |
-| Channel and strip width | at most 10 um | 9.984 um | runs/top-10 |
-| Testbench | every run passes | 9 of 9 | `signoff run --only bench` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed in doc/verification.rst | `signoff run --only mutants` |
-| Four-state reset | no unknown control output after reset | RTL: none, in three reset runs. Routed netlists (tile-10, top-17): every output known but `scan_out`, whose chains end on registers without reset (four of six chains), so the netlist check fails | `make fourstate`, `make fourstate-netlist` (doc/verification.rst) |
-| Scan shift | every chain shifts | the tile's 4 chains and the top's 6 pass on the routed databases | `make scan-shift-top`, runs/tile-09, runs/top-17 |
-| Flat timing | met at both corners | fails on top-17 on one path: setup -14.5 ps at SS from `scan_in[1]` into tile 0 (the tile view reads +6.8 ps); hold meets flat at both corners, +6.2 ps at FF into tile 7 (top-16: -0.6 ps) | `make flat-timing`, runs/top-17 |
-| Clock report | latency and skew at ports and tile pins | tile pins within 38.3 ps at SS; clk port registers 459.7 to 504.6 ps at SS | `make clock-report-top`, runs/top-17 |
-| 1.15 GHz ECO, tile | SIGNOFF PASS at 869.6 ps, at most 5% of instances touched | SIGNOFF PASS, 30 checks: setup +29.4 ps, hold +10.4 ps, 0 instances touched | runs/eco-tile-01, runs/eco-tile-02 |
-| 1.15 GHz ECO, top | SIGNOFF PASS at 869.6 ps, at most 5% of instances touched | every check passes but `slack`: setup -13.1 ps at SS on one endpoint, `scan_in[1]` into tile 0 (pending `cmu_eco:slack`); 44 of 61,264 instances touched (0.07%) | runs/eco-top-01 |
+Each figure names the run that made it and the commit of the flow that
+built that run's database. The 1.10 GHz revision is tile-10 and top-18;
+the 1.15 GHz revision is their ECO, eco-tile-02 and eco-top-02. A
+revision's sign-off runs are the ones with `--record`, whose rows stand in
+`runs/signoff.csv`.
+
+| Target | Specification | 1.10 GHz revision | 1.15 GHz revision (ECO) | Runs and commits |
+|---|---|---|---|---|
+| Core clock, tile, routed | 909 ps; 869.6 ps in the ECO | setup +68.8 ps at SS, hold +10.4 ps at FF | setup +29.4 ps, hold +10.4 ps (nothing repaired) | runs/tile-10 (`c0036bd`), runs/eco-tile-02 (`825b5b5`) |
+| Core clock, top, routed, both modes | 909 ps; 869.6 ps in the ECO | setup +13.2 ps at SS, hold +7.7 ps at FF (top-17: +6.8 ps; top-16: -10.5 ps) | setup +11.3 ps at SS, hold +10.0 ps at FF (eco-top-01: -13.1 ps) | runs/top-18 (`3a9ce19`), runs/eco-top-02 (`d956a93`) |
+| Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record and goals among them | SIGNOFF PASS, 30 checks, frozen among them | runs/tile-10-signoff.txt, runs/eco-tile-02-signoff.txt |
+| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record`; CONFIRM_BASE | SIGNOFF PASS, 30 passed with `--record`, frozen among them; CONFIRM_ECO | runs/top-18-signoff.txt, runs/eco-top-02-signoff.txt |
+| Instances touched by the ECO | at most 5% at each level | | tile 0 of 37,251 (0.00%); top 60 of 61,264 (0.10%): 26 added, 32 swapped or resized, 2 moved | runs/eco-tile-02, runs/eco-top-02, `scripts/eco_share.py` |
+| Port skew at the top | at most 5% of the period (45.5 ps; 43.5 ps) | 31.2 ps at SS | 31.9 ps at SS | sign-off `clocks` |
+| Slew | at most 0.32 ns data, 60 ps clock | 0.280 ns; clock 31.3 ps | 0.280 ns; clock 31.3 ps | sign-off `electrical`, `clocks` |
+| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% on each rail | VDD 0.41% + 1.38% = 1.79%, VSS 0.36% + 1.98% = 2.34% | VDD 0.42% + 1.10% = 1.52%, VSS 0.36% + 1.51% = 1.87% (eco-top-01: VSS top 2.07%) | `scripts/ir_budget.py` on the sign-off reports |
+| Power on the workload, TT | (estimate 332 mW) | 460.4 mW | 472.0 mW | sign-off `power` |
+| SLVT share | at most 32% of cells at each level | tile 0.2%, top 2.2% | tile 0.2%, top 2.3% | `make slvt-tile`, `make slvt-top`, `make eco-slvt-top` |
+| Flat timing | met at SS and FF | setup +13.2 ps at SS, hold +6.2 ps at FF (top-17: setup -14.5 ps into tile 0) | setup +11.3 ps at SS, hold +10.0 ps at FF | runs/top-18-flat.txt, runs/eco-top-02-flat.txt |
+| Scan shift | every chain shifts | tile 4 chains, top 6 chains | top 6 chains on the ECO netlists | `make scan-shift-top`, runs/top-18, runs/eco-top-02 |
+| Four-state reset | no unknown control output after reset | RTL: none, in three reset runs. Routed netlists: every output known but `scan_out`, whose chains end on registers without reset (four of six chains); fails, pending `fourstate_netlist` | as the 1.10 GHz revision; fails | `make fourstate`, `make fourstate-netlist` |
+| Clock report | latency and skew at ports and tile pins | tile pins within 38.3 ps at SS; clk port registers 459.7 to 504.1 ps at SS | tile pins within 38.2 ps at SS; clk port registers 459.8 to 503.7 ps at SS | runs/top-18-clock.txt, runs/eco-top-02-clock.txt |
+| Load of the ECO | setup endpoints within 40 ps of zero at SS | 129 at the top (2,908 cells is 5%) | | `make near-critical-top`, runs/top-18 |
+| A stage at 869 ps, routed tile (DR-11) | met | +49.8 ps (+89.8 ps at 909 ps) | | runs/tile-09 |
+| Core clock, tile, placed at SS | WNS no worse than -45 ps | +81.9 ps (+41.9 ps at 869 ps) | | runs/tile-05 |
+| Core clock, top, placed at SS | WNS no worse than -45 ps | -43.1 ps on the frozen RTL (top-13: -27.9 ps) | | runs/top-14 |
+| Top global route (DR-4) | no overflow in the channel and strip | 0 on every layer after 5 extra rounds, without the slot's region adjustments (top-14: 11) | | runs/top-16 |
+| Sustained import rate | 350 atoms per 1,000 cycles | 373 at 5 lanes | 373 at the raised clock | bench run `workload` |
+| Tile size | about 27,000 cells | 35,408 cells routed, 31,781 synthesized, at 5 lanes | unchanged | runs/tile-09 |
+| Top size | about 16,000 cells | 42,927 synthesized from the frozen RTL; 61,264 cells routed without fill: top-16's 61,239, of them 17,338 repair buffers, most for hold, and the closing round's 25 | 61,290 | runs/top-16, runs/top-18, runs/eco-top-02 |
+| Tile utilization | 52% | 55.0% routed | | runs/tile-08 |
+| Channel and strip width | at most 10 um | 9.984 um | unchanged | runs/top-10 |
+| Testbench | every run passes | 9 of 9 | 9 of 9 | sign-off `bench` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | the same | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed in doc/verification.rst | passed | sign-off `mutants` |
 
 ## Using it
 
@@ -94,9 +110,13 @@ sign-off run or of the project's own checks stands in `signoff/pending`
 with its figure. None of its rows is a fault of the command itself.
 
 `make signoff` over both revisions has not been run, nor the release
-run. The repair on the routed top of `flow/cmu/route_repair.tcl` is not
-a flow step (top-15); the closing round of `flow/cmu/close.tcl` is, and
-top-17 is the top of record.
+run: from a clean checkout it rebuilds the top from synthesis (about 3.5
+hours to the route on this machine) before the closing round, the ECO and
+six sign-off runs, more than a working session. The databases of record
+were each built and signed off in runs of their own from committed files.
+The repair on the routed top of `flow/cmu/route_repair.tcl` is not a
+flow step (top-15); the closing round of `flow/cmu/close.tcl` is, and
+top-18 is the top of record.
 
 ## Documents
 
