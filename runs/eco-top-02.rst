@@ -125,7 +125,9 @@ made with ``--record`` and wrote the ECO top's rows to
 ``runs/signoff.csv``. A second whole run without ``--record``
 (``runs/eco-top-02-signoff-confirm.txt``)::
 
-    CONFIRM_PLACEHOLDER
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cmu_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Own checks on the ECO databases
 -------------------------------

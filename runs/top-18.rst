@@ -99,7 +99,9 @@ modes (``runs/top-18-signoff.txt``)::
 whole run without ``--record`` compares against them
 (``runs/top-18-signoff-confirm.txt``)::
 
-    CONFIRM_PLACEHOLDER
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cmu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Own checks
 ----------

@@ -51,7 +51,7 @@ revision's sign-off runs are the ones with `--record`, whose rows stand in
 | Core clock, tile, routed | 909 ps; 869.6 ps in the ECO | setup +68.8 ps at SS, hold +10.4 ps at FF | setup +29.4 ps, hold +10.4 ps (nothing repaired) | runs/tile-10 (`c0036bd`), runs/eco-tile-02 (`825b5b5`) |
 | Core clock, top, routed, both modes | 909 ps; 869.6 ps in the ECO | setup +13.2 ps at SS, hold +7.7 ps at FF (top-17: +6.8 ps; top-16: -10.5 ps) | setup +11.3 ps at SS, hold +10.0 ps at FF (eco-top-01: -13.1 ps) | runs/top-18 (`3a9ce19`), runs/eco-top-02 (`d956a93`) |
 | Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record and goals among them | SIGNOFF PASS, 30 checks, frozen among them | runs/tile-10-signoff.txt, runs/eco-tile-02-signoff.txt |
-| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record`; CONFIRM_BASE | SIGNOFF PASS, 30 passed with `--record`, frozen among them; CONFIRM_ECO | runs/top-18-signoff.txt, runs/eco-top-02-signoff.txt |
+| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record`; a second run without it, 30 passed, record and goals among them | SIGNOFF PASS, 30 passed with `--record`, frozen among them; a second run without it, 31 passed, record and goals among them | runs/top-18-signoff.txt and -confirm.txt, runs/eco-top-02-signoff.txt and -confirm.txt |
 | Instances touched by the ECO | at most 5% at each level | | tile 0 of 37,251 (0.00%); top 60 of 61,264 (0.10%): 26 added, 32 swapped or resized, 2 moved | runs/eco-tile-02, runs/eco-top-02, `scripts/eco_share.py` |
 | Port skew at the top | at most 5% of the period (45.5 ps; 43.5 ps) | 31.2 ps at SS | 31.9 ps at SS | sign-off `clocks` |
 | Slew | at most 0.32 ns data, 60 ps clock | 0.280 ns; clock 31.3 ps | 0.280 ns; clock 31.3 ps | sign-off `electrical`, `clocks` |
