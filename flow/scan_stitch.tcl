@@ -99,7 +99,10 @@ proc scan_stitch {chains} {
       set last_y $y
     }
 
-    # Drive scan_out from the last flop in place of the RTL's constant
+    # Drive scan_out from the last flop in place of the RTL's constant. The
+    # top's closing round gates each of its scan_out ports with test_mode
+    # (flow/cmu/scan_out_gate.tcl), so that they read 0 outside test mode
+    # as in the RTL; the tile's ports stay ungated inside the top.
     set sink [scan_output_sink $out_port]
     set constant [$sink getNet]
     $sink disconnect

@@ -54,6 +54,9 @@ signoff_step() {
 
 step lock signoff lock
 
+# the scan trace through the top's scan_out gates, on two small netlists
+step scan-gate python3 tests/scan_gate/run.py
+
 # every landing
 if [ "$full" -eq 0 ]; then
   step tile-function signoff_step signoff/cmu_tile.toml --only lock,design,bench,coverage,mutants

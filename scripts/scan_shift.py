@@ -27,6 +27,7 @@ TEMPLATE = ROOT / "tb" / "scan_shift_tb.sv"
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
+AND2 = re.compile(r"^AND2x\w*_ASAP7_75t_")
 SHIFT_PERIOD_NS = 10
 
 
@@ -241,24 +242,29 @@ class Netlist:
 
 
 class Tracer:
-    def __init__(self, modules, outputs, scan_in, scan_out, scan_enable):
+    def __init__(self, modules, outputs, scan_in, scan_out, scan_enable, test_mode):
         self.modules = modules
         self.outputs = outputs
         self.scan_in = scan_in
         self.scan_out = scan_out
         self.scan_enable = scan_enable
+        self.test_mode = test_mode
         self.netlists = {}
         self.inner = {}
+        self.modes = {}
 
     def netlist(self, name):
         if name not in self.netlists:
             self.netlists[name] = Netlist(self.modules[name], self.modules, self.outputs)
         return self.netlists[name]
 
-    def enable_nets(self, netlist):
-        """Nets that carry the scan enable through buffers"""
+    def enable_nets(self, netlist, port=None):
+        """Nets that carry the scan enable, or another input port, through buffers"""
         reached = set()
-        pending = [netlist.find(bit) for bit in netlist.module.bits(self.scan_enable)]
+        port = port or self.scan_enable
+        if netlist.module.direction.get(port) != "input":
+            return reached
+        pending = [netlist.find(bit) for bit in netlist.module.bits(port)]
         while pending:
             net = pending.pop()
             if net in reached:
@@ -270,7 +276,13 @@ class Tracer:
         return reached
 
     def next_stage(self, netlist, net, ends):
-        """The one chain element that a net reaches through buffers and inverters"""
+        """The one chain element that a net reaches through buffers, inverters
+        and AND2 gates whose other input is test_mode through buffers (the
+        top's scan_out gates, which pass the chain in test mode)"""
+        module_name = netlist.module.name
+        if module_name not in self.modes:
+            self.modes[module_name] = self.enable_nets(netlist, self.test_mode)
+        modes = self.modes[module_name]
         found = []
         pending = [(net, 0, [])]
         seen = set()
@@ -290,6 +302,10 @@ class Tracer:
                     pending.append((netlist.net(name, "Y"), inverted, cells + [name]))
                 elif INVERTER.match(cell) and pin == "A":
                     pending.append((netlist.net(name, "Y"), inverted ^ 1, cells + [name]))
+                elif AND2.match(cell) and pin in ("A", "B"):
+                    other = netlist.net(name, "B" if pin == "A" else "A")
+                    if other in modes:
+                        pending.append((netlist.net(name, "Y"), inverted, cells + [name]))
         return found
 
     def trace(self, module_name, start_bit):
@@ -543,7 +559,7 @@ def main():
     log(f"read {top}: " + ", ".join(f"{m.name} {len(m.instances)} instances" for m in modules.values()))
 
     # trace every chain
-    tracer = Tracer(modules, outputs, args.scan_in, args.scan_out, args.scan_enable)
+    tracer = Tracer(modules, outputs, args.scan_in, args.scan_out, args.scan_enable, args.test_mode)
     if module.direction.get(args.scan_in) != "input":
         raise ScanError(f"{top} has no input {args.scan_in}")
     starts = list(reversed(module.bits(args.scan_in)))

@@ -21,8 +21,10 @@
 #   tile 0's inputs 21.2 ps and hold at tile 7's inputs 10.5 ps better than
 #   flat timing of both netlists does.
 #
-# So the round works in this order, each step only where the extracted
-# routes show a miss:
+# The round first puts a test_mode gate at each scan_out port (step 0,
+# scan_out_gate.tcl), since the stitch drives the ports from the chains'
+# last flops and five of them take no reset. It then works in this order,
+# each step only where the extracted routes show a miss:
 # 1. cells on failing setup paths change threshold voltage first, since a
 #    swap between the L, R and SL flavours keeps the cell's outline and pins
 #    and needs no new wire;
@@ -35,9 +37,9 @@
 # 5. a long two-pin net on a path that still misses setup gets guides on
 #    the top two routing layers (top-17's flat miss into tile 0 came from a
 #    164 um climb on M3, beside the tile where no cell can stand);
-# 6. new and resized cells are legalized around the locked rest, and only
-#    the nets whose pins changed, and the long nets of step 5, are routed
-#    again.
+# 6. new and resized cells, the gates of step 0 among them, are legalized
+#    around the locked rest, and only the nets whose pins changed, and the
+#    long nets of step 5, are routed again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -93,6 +95,11 @@ cmu_report_slack close "with the tiles' extra uncertainty, "
 # Each cell's master before the round
 remove_fillers
 set masters [cmu_masters $block]
+
+# 0. Each scan_out port gets its test_mode gate (scan_out_gate.tcl)
+source [file join [file dirname [info script]] scan_out_gate.tcl]
+cmu_gate_scan_outputs $block AND2x4_ASAP7_75t_L
+cmu_report_slack close "with the scan_out gates, "
 
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] routing_layers.tcl]
