@@ -100,10 +100,22 @@ proc cmu_gate_scan_outputs {block master_name} {
     }
     lassign $best mode_net mode_driver
 
-    # The gate stands at the port and drives it on a net of its own
+    # The gate stands at the port and drives it on a net of its own, named
+    # after the port where the name is free. A chain net named after the
+    # port is renamed, since the netlist would otherwise write it as the
+    # port and give the port two drivers.
     set index [regsub -all {[^0-9]} [$bterm getName] {}]
+    if {[$chain_net getName] eq [$bterm getName]} {
+      if {![$chain_net rename "scan_out_chain_$index"]} {
+        utl::error FLW 985 "scan_out_gate.tcl: could not rename net [$chain_net getName]"
+      }
+    }
     set gate [odb::dbInst_create $block $master "scan_out_gate_$index"]
-    set port_net [odb::dbNet_create $block "scan_out_gated_$index"]
+    set port_net_name [$bterm getName]
+    if {[$block findNet $port_net_name] ne "NULL"} {
+      set port_net_name "scan_out_gated_$index"
+    }
+    set port_net [odb::dbNet_create $block $port_net_name]
     $port_net setSigType SIGNAL
     $bterm disconnect
     $bterm connect $port_net
