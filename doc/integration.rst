@@ -270,6 +270,15 @@ in any chain, and after a shift you must reset the block, which clears
 them again. The chain lengths of the released database come from
 ``make scan-shift-top``, which shifts a pattern through every chain.
 
+In the released databases, top-18 and eco-top-02, each ``scan_out`` port
+shows the last flop of its chain in every mode, and several of the chains
+end on registers without reset, so outside mode ``shift`` the ports are
+unknown after reset until those registers are first loaded. The flow now
+gates each top ``scan_out`` port with ``test_mode`` in the closing round
+(``flow/cmu/scan_out_gate.tcl``), which makes the ports 0 while
+``test_mode`` is 0, as in the RTL. No database with the gates has been
+signed off yet (runs/top-19).
+
 Typical-only macro view
 -----------------------
 
@@ -439,10 +448,13 @@ every chain of the routed top.
 What was not checked
 --------------------
 
-* The four-state reset run on the routed netlists of both revisions
-  sees ``scan_out`` unknown for about 114 cycles after reset, outside
-  mode ``shift`` (``signoff/pending``, ``fourstate_netlist``). Don't
-  compare ``scan_out`` before the first shift.
+* The four-state reset run on the routed netlists of both released
+  revisions sees ``scan_out`` unknown for about 114 cycles after reset,
+  outside mode ``shift`` (``signoff/pending``, ``fourstate_netlist``).
+  Don't compare ``scan_out`` before the first shift. The gates that the
+  flow now puts at the ports (Scan, above) remove this; on the rebuilt
+  top's placed database with the gates all three runs passed, but no
+  routed database with them has been signed off.
 * Timing through the bank macros rests on the typical-only view (above).
 * The extraction has one set of rules, so no RC corner is analysed
   beyond it.

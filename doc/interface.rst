@@ -579,4 +579,9 @@ chain 5 its ``aclk`` registers. The SRAMs are written only while
 ``scan_en`` is 0, and after a shift you must reset the block, which
 clears the banks again. Chains are inserted after synthesis, so in the
 RTL ``scan_out`` of the tile is 0 and the top connects the tiles' chains
-only as wires.
+only as wires. The top's layout keeps that value outside test mode: each
+of its ``scan_out`` ports is the AND of its chain and ``test_mode``, so it
+is 0 while ``test_mode`` is 0 and shows its chain while ``test_mode`` is
+1. The tile's own ``scan_out`` ports show their chains at all times;
+inside the top they feed only the next tile's ``scan_in`` or a gated
+port.

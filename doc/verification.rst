@@ -424,10 +424,24 @@ so the RTL runs cannot show this.
        ``u_counters``
      - The end of the internal reset
 
-The netlist check therefore fails. It can pass only when each chain ends
-on a register that is reset, or when the interface specification gives
-``scan_out`` no defined value outside mode ``shift`` and the bench is
-changed to match. The 1.15 GHz netlists have not been run.
+The netlist check therefore fails on top-18 and on eco-top-02, the
+databases signed off so far. The 1.15 GHz netlists gave the same result
+(runs/eco-top-02).
+
+The flow now keeps the RTL's value at the ports instead: step 0 of the
+top's closing round (``flow/cmu/scan_out_gate.tcl``) puts an AND2 at each
+``scan_out`` port, with the chain on one input and the buffered
+``test_mode`` on the other, so that ``scan_out`` is 0 whenever
+``test_mode`` is 0 and shows its chain in mode ``shift``. The gates go in
+on the routed top, so that synthesis, placement, tree and route stay those
+that the closing round was tuned on. No routed top with the gates has yet
+been signed off. A probe on the rebuilt top's placed database
+(``3_place.odb``, the same database before and after) showed the effect:
+with the six gates put in by the same script, all three runs passed, with
+``scan_out`` known at every sample; without them, the same netlist failed
+on ``scan_out`` as top-18's did (runs/top-19). The check of record stays
+the run on the routed netlists, and ``signoff/pending`` keeps
+``fourstate_netlist`` until it passes there on both revisions.
 
 With the reset of ``axil_bvalid`` cut in a scratch copy of the top
 netlist (the reset input of the gate ahead of its flop tied to 1), both
@@ -450,6 +464,13 @@ from its ``scan_in`` bit through buffers, inverters and scan flops (``SI``
 to ``QN``), and at the top through the tiles' chains, to a ``scan_out``
 bit. A chain that breaks, branches or loops fails, as does a chain flop
 whose ``SE`` is not driven from ``scan_en`` through buffers. The trace
+passes an AND2 only where its other input is ``test_mode`` through
+buffers, as at the top's gated ``scan_out`` ports. ``tests/scan_gate``,
+which every landing runs, checks both sides on two small netlists: a
+chain gated by ``test_mode`` passes, and one gated by ``rst_n``, which the
+bench also holds at 1, fails its trace (``the chain from scan_in[0] ends
+after f1``). Before the tracer learned the gates, the first case failed
+the same way. The trace
 gives each chain's length and its inversion. Every SDFH inverts, because
 it drives only ``QN``, and so does every inverter on the path.
 

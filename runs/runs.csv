@@ -48,3 +48,5 @@ top-17,cmu,6_final,4.2,0.0,7.7,0,0,180133,61264
 eco-top-01,cmu,eco 6_final,-38.1,-40.0,10.0,0,0,180133,61290
 top-18,cmu,6_final,10.6,0.0,7.7,0,0,180133,61264
 eco-top-02,cmu,eco 6_final,11.3,0.0,10.0,0,0,180133,61290
+tile-11,cmu_tile,6_final,68.8,0.0,10.4,0,0,12125.0,35408
+eco-tile-03,cmu_tile,eco 6_final,29.4,0.0,10.4,0,0,12125.0,35408
