@@ -337,7 +337,8 @@ stands, except the bank-request assertion of ``cmu_tile``, a concurrent
 assertion that Icarus does not support, which ``-gsupported-assertions``
 leaves out. The clock-gate cell comes from the PDK's model of its
 sequential cells. The compile takes two to three minutes, and each run
-about 10 s. A run passes when its log holds ``FOURSTATE PASS``, and the
+about 10 s; the three runs go side by side, each in a ``vvp`` of its own,
+and are judged in order once all have ended. A run passes when its log holds ``FOURSTATE PASS``, and the
 script exits with 1 on any failure. To check another copy of the RTL,
 give its folder with ``scripts/fourstate.sh --rtl DIR --out DIR``.
 
@@ -393,7 +394,8 @@ netlists are those of the base revision (1.10 GHz). For the 1.15 GHz
 revision, set ``FOURSTATE_TOP_NETLIST`` and ``FOURSTATE_TILE_NETLIST`` to
 the ``6_final.v`` files under ``eco/`` and ``FOURSTATE_NETLIST_WORK`` to a
 folder of its own in place of ``build/checks/fourstate-netlist``. The
-compile takes about 40 s and each run three to four minutes. A run in
+compile takes about 60 s and each run four to five minutes, the three
+side by side. A run in
 which X spreads is many times slower, so the script stops each netlist run
 after 900 s (``--timeout``) and counts it as failed. For every output bit
 that a failed run shows X, the script names the cell that drives it,

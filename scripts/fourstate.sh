@@ -74,25 +74,40 @@ grep -v "sorry: ifnone with an edge-sensitive path" "$out/compile.log" || true
 echo "fourstate: compiled in $((SECONDS - start)) s"
 
 # Run a one-edge reset pulse at an aclk edge and at an edge without one,
-# then a reset of eight edges.
-status=0
-for run in "1 5" "1 6" "8 5"; do
+# then a reset of eight edges. The three runs go side by side, each in a
+# vvp of its own, and are judged in this order once all have ended.
+runs=("1 5" "1 6" "8 5")
+
+# Stop a netlist run at the time limit, because a run in which X spreads
+# is many times slower than a clean one. Line buffering keeps the errors
+# of a stopped run in its log.
+runner=(vvp -n)
+if [ -n "$netlist" ]; then
+  runner=(timeout "$timeout" stdbuf -oL vvp -n)
+fi
+start=$SECONDS
+for run in "${runs[@]}"; do
   set -- $run
   name=reset$1_edge$2
   log=$out/$name.log
-  start=$SECONDS
+  rm -f "$log" "$log.code"
   echo "fourstate: run $name"
+  (
+    code=0
+    "${runner[@]}" "$out/cmu_fourstate.vvp" +reset_cycles=$1 +reset_edge=$2 > "$log" 2>&1 || code=$?
+    echo $code > "$log.code"
+  ) &
+done
+wait
+elapsed=$((SECONDS - start))
 
-  # Stop a netlist run at the time limit, because a run in which X spreads
-  # is many times slower than a clean one. Line buffering keeps the errors
-  # of a stopped run in its log.
-  runner=(vvp -n)
-  if [ -n "$netlist" ]; then
-    runner=(timeout "$timeout" stdbuf -oL vvp -n)
-  fi
-  code=0
-  "${runner[@]}" "$out/cmu_fourstate.vvp" +reset_cycles=$1 +reset_edge=$2 > "$log" 2>&1 || code=$?
-  if [ $code -eq 0 ] && grep -qx "FOURSTATE PASS" "$log"; then
+status=0
+for run in "${runs[@]}"; do
+  set -- $run
+  name=reset$1_edge$2
+  log=$out/$name.log
+  code=$(cat "$log.code" 2>/dev/null || echo missing)
+  if [ "$code" = 0 ] && grep -qx "FOURSTATE PASS" "$log"; then
     result=pass
   else
     result=FAIL
@@ -100,10 +115,10 @@ for run in "1 5" "1 6" "8 5"; do
   fi
   sed -n '/^port /,/^$/p' "$log"
   grep "ERROR\|FOURSTATE" "$log" | head -n 20
-  if [ -n "$netlist" ] && [ $code -eq 124 ]; then
+  if [ -n "$netlist" ] && [ "$code" = 124 ]; then
     echo "fourstate: $name stopped after $timeout s"
   fi
-  echo "fourstate: $name $result ($((SECONDS - start)) s, log $log)"
+  echo "fourstate: $name $result (exit $code, $elapsed s for the three runs side by side, log $log)"
 
   # name the cell behind each unknown output bit
   if [ -n "$netlist" ] && [ $result = FAIL ]; then
