@@ -19,11 +19,24 @@ CASES = [
 ]
 
 
+def write_cases():
+    """gated.v as it stands, and a copy whose first gate takes rst_n, which
+    the shift bench also holds at 1, in place of the buffered test_mode"""
+    WORK.mkdir(parents=True, exist_ok=True)
+    text = (HERE / "gated.v").read_text()
+    bad = text.replace(".A(q1), .B(tm2)", ".A(q1), .B(rst_n)").replace("module gated ", "module not_test_mode ")
+    if bad.count("rst_n") != text.count("rst_n") + 1 or "module not_test_mode " not in bad:
+        raise SystemExit("scan_gate: could not write the not_test_mode case from gated.v")
+    (WORK / "gated.v").write_text(text)
+    (WORK / "not_test_mode.v").write_text(bad)
+
+
 def main():
+    write_cases()
     failed = 0
     for name, code, text in CASES:
         result = subprocess.run([sys.executable, str(ROOT / "scripts" / "scan_shift.py"), "--clocks", "clk",
-                                 "--out", str(WORK / name), str(HERE / f"{name}.v")],
+                                 "--out", str(WORK / name), str(WORK / f"{name}.v")],
                                 capture_output=True, text=True, timeout=600)
         output = result.stdout + result.stderr
         passed = result.returncode == code and text in output
