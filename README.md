@@ -33,10 +33,20 @@ run of its own:
 
 Open are the four-state reset run on the routed netlists of both
 revisions, which sees `scan_out` unknown for about 114 cycles after reset
-because four of six chains end on registers without reset
-(`signoff/pending`), and the release run: `make signoff RELEASE=1` from a
-clean checkout, which rebuilds both levels of both revisions in one run,
-has not been run.
+because five of six chains end on registers without reset
+(`signoff/pending`), and the release run. The flow now gates each top
+`scan_out` port with `test_mode` in the closing round
+(`flow/cmu/scan_out_gate.tcl`). On the rebuilt top's placed database the
+four-state runs pass with the gates and fail without them
+(runs/top-19-fourstate-probe.txt), but no routed top with the gates has
+been signed off: top-19, the rebuild that carries them, was stopped in
+its detailed route, before the closing round (runs/top-19). `make signoff
+RELEASE=1` from a clean checkout, which rebuilds both levels of both
+revisions in one run, has not been run.
+
+The tile was rebuilt from committed files on a new machine (tile-11) and
+gave tile-10's figures and sign-off figures to the last digit, as did its
+ECO (eco-tile-03) those of eco-tile-02 (runs/tile-11).
 
 ## Targets and results
 
@@ -50,7 +60,7 @@ revision's sign-off runs are the ones with `--record`, whose rows stand in
 |---|---|---|---|---|
 | Core clock, tile, routed | 909 ps; 869.6 ps in the ECO | setup +68.8 ps at SS, hold +10.4 ps at FF | setup +29.4 ps, hold +10.4 ps (nothing repaired) | runs/tile-10 (`c0036bd`), runs/eco-tile-02 (`825b5b5`) |
 | Core clock, top, routed, both modes | 909 ps; 869.6 ps in the ECO | setup +13.2 ps at SS, hold +7.7 ps at FF (top-17: +6.8 ps; top-16: -10.5 ps) | setup +11.3 ps at SS, hold +10.0 ps at FF (eco-top-01: -13.1 ps) | runs/top-18 (`3a9ce19`), runs/eco-top-02 (`d956a93`) |
-| Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record and goals among them | SIGNOFF PASS, 30 checks, frozen among them | runs/tile-10-signoff.txt, runs/eco-tile-02-signoff.txt |
+| Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record and goals among them; rebuilt as tile-11, 28 passed with `--record`, figures unchanged | SIGNOFF PASS, 30 checks, frozen among them; rebuilt as eco-tile-03, 29 passed with `--record`, figures unchanged | runs/tile-10-signoff.txt, runs/eco-tile-02-signoff.txt, runs/tile-11-signoff.txt, runs/eco-tile-03-signoff.txt |
 | Top sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record`; a second run without it, 30 passed, record and goals among them | SIGNOFF PASS, 30 passed with `--record`, frozen among them; a second run without it, 31 passed, record and goals among them | runs/top-18-signoff.txt and -confirm.txt, runs/eco-top-02-signoff.txt and -confirm.txt |
 | Instances touched by the ECO | at most 5% at each level | | tile 0 of 37,251 (0.00%); top 60 of 61,264 (0.10%): 26 added, 32 swapped or resized, 2 moved | runs/eco-tile-02, runs/eco-top-02, `scripts/eco_share.py` |
 | Port skew at the top | at most 5% of the period (45.5 ps; 43.5 ps) | 31.2 ps at SS | 31.9 ps at SS | sign-off `clocks` |
@@ -60,7 +70,7 @@ revision's sign-off runs are the ones with `--record`, whose rows stand in
 | SLVT share | at most 32% of cells at each level | tile 0.2%, top 2.2% | tile 0.2%, top 2.3% | `make slvt-tile`, `make slvt-top`, `make eco-slvt-top` |
 | Flat timing | met at SS and FF | setup +13.2 ps at SS, hold +6.2 ps at FF (top-17: setup -14.5 ps into tile 0) | setup +11.3 ps at SS, hold +10.0 ps at FF | runs/top-18-flat.txt, runs/eco-top-02-flat.txt |
 | Scan shift | every chain shifts | tile 4 chains, top 6 chains | top 6 chains on the ECO netlists | `make scan-shift-top`, runs/top-18, runs/eco-top-02 |
-| Four-state reset | no unknown control output after reset | RTL: none, in three reset runs. Routed netlists: every output known but `scan_out`, whose chains end on registers without reset (four of six chains); fails, pending `fourstate_netlist` | as the 1.10 GHz revision; fails | `make fourstate`, `make fourstate-netlist` |
+| Four-state reset | no unknown control output after reset | RTL: none, in three reset runs. Routed netlists (top-18): every output known but `scan_out`, whose chains end on registers without reset (five of six chains); fails, pending `fourstate_netlist`. Placed top-19 with the closing round's `scan_out` gates (probe): all three runs pass; without them, fail | as the 1.10 GHz revision; fails | `make fourstate`, `make fourstate-netlist`, runs/top-19-fourstate-probe.txt |
 | Clock report | latency and skew at ports and tile pins | tile pins within 38.3 ps at SS; clk port registers 459.7 to 504.1 ps at SS | tile pins within 38.2 ps at SS; clk port registers 459.8 to 503.7 ps at SS | runs/top-18-clock.txt, runs/eco-top-02-clock.txt |
 | Load of the ECO | setup endpoints within 40 ps of zero at SS | 129 at the top (2,908 cells is 5%) | | `make near-critical-top`, runs/top-18 |
 | A stage at 869 ps, routed tile (DR-11) | met | +49.8 ps (+89.8 ps at 909 ps) | | runs/tile-09 |
@@ -110,9 +120,10 @@ sign-off run or of the project's own checks stands in `signoff/pending`
 with its figure. None of its rows is a fault of the command itself.
 
 `make signoff` over both revisions has not been run, nor the release
-run: from a clean checkout it rebuilds the top from synthesis (about 3.5
-hours to the route on this machine) before the closing round, the ECO and
-six sign-off runs, more than a working session. The databases of record
+run: from a clean checkout it rebuilds the tile (59 minutes for tile-11)
+and the top from synthesis (more than 4 hours 19 minutes to the end of
+the detailed route for top-19, which was stopped in it) before the closing
+round, the ECO and six sign-off runs, more than a working session. The databases of record
 were each built and signed off in runs of their own from committed files.
 The repair on the routed top of `flow/cmu/route_repair.tcl` is not a
 flow step (top-15); the closing round of `flow/cmu/close.tcl` is, and
