@@ -87,6 +87,6 @@ was in its sixth pass with 44 violations left (74 after the fifth; top-16
 needed eight passes). The closing round with the gates, the final report
 and the GDS had not run, so there is no routed netlist with the gates, no
 sign-off run of top-19 and no four-state run on its routed netlist. The
-route resumes from ``5_1_grt.odb``, which is saved, with ``make final-
-top``. The top of record stays top-18, and ``fourstate_netlist`` stays in
-``signoff/pending``.
+route resumes from ``5_1_grt.odb``, which is saved, with
+``make final-top``. The top of record stays top-18, and
+``fourstate_netlist`` stays in ``signoff/pending``.
