@@ -99,6 +99,12 @@ set masters [cmu_masters $block]
 # 0. Each scan_out port gets its test_mode gate (scan_out_gate.tcl)
 source [file join [file dirname [info script]] scan_out_gate.tcl]
 cmu_gate_scan_outputs $block AND2x4_ASAP7_75t_L
+# The gates are made in the database, outside the resizer, so the
+# estimator holds their nets as invalid and the next repair stops on
+# EST-0104 (top-19). The placement estimate and the extracted routes are
+# read again: the gates' new nets take the estimate, the chain nets keep
+# their extracted wires.
+cmu_close_parasitics $::env(RESULTS_DIR)/5_route.spef
 cmu_report_slack close "with the scan_out gates, "
 
 source $::env(FASTROUTE_TCL)
