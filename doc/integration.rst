@@ -454,7 +454,8 @@ What was not checked
   Don't compare ``scan_out`` before the first shift. The gates that the
   flow now puts at the ports (Scan, above) remove this; on the rebuilt
   top's placed database with the gates all three runs passed, but no
-  routed database with them has been signed off.
+  routed database with them has been built to the end or signed off
+  (runs/top-19).
 * Timing through the bank macros rests on the typical-only view (above).
 * The extraction has one set of rules, so no RC corner is analysed
   beyond it.

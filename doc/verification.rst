@@ -441,7 +441,10 @@ been signed off. A probe on the rebuilt top's placed database
 (``3_place.odb``, the same database before and after) showed the effect:
 with the six gates put in by the same script, all three runs passed, with
 ``scan_out`` known at every sample; without them, the same netlist failed
-on ``scan_out`` as top-18's did (runs/top-19). The check of record stays
+on ``scan_out`` as top-18's did (runs/top-19). top-19's closing round
+with the gates did not reach a routed database: its detailed route of the
+changed nets did not converge and was stopped (runs/top-19), so the run on
+a routed netlist with the gates has not been made. The check of record stays
 the run on the routed netlists, and ``signoff/pending`` keeps
 ``fourstate_netlist`` until it passes there on both revisions.
 

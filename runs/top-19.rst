@@ -79,14 +79,110 @@ chain nets that carry the ports' own names, so once the ports moved to
 the gates the netlist gave each of them two drivers. The gate script now
 renames such a net and names the gate's output net after the port.
 
-Where the run stopped
----------------------
+Detailed route
+--------------
 
-At 01:55 UTC, when the run was stopped, the detailed route (started 00:09)
-was in its sixth pass with 44 violations left (74 after the fifth; top-16
-needed eight passes). The closing round with the gates, the final report
-and the GDS had not run, so there is no routed netlist with the gates, no
-sign-off run of top-19 and no four-state run on its routed netlist. The
-route resumes from ``5_1_grt.odb``, which is saved, with
-``make final-top``. The top of record stays top-18, and
-``fourstate_netlist`` stays in ``signoff/pending``.
+The route resumed from ``5_1_grt.odb`` with ``make final-top`` at commit
+``33af5cb`` and took 157 minutes with 12 threads (top-16: 96). The first
+pass read 16,466 violations, as in top-16, but the last few took fifteen
+passes to clear in place of eight (16,466, 2,540, 1,547, 180, 74, 44, 33,
+26, 26, 10, 9, 7, 3, 3, 0). Why the later passes differ from top-16's,
+from the same first-pass count, was not looked into; a dry run of the
+landing checks ran beside it under ``nice`` for its first 50 minutes. It
+ended with none.
+
+Closing round
+-------------
+
+The first closing round stopped at its first repair::
+
+    close: with the scan_out gates, slow setup WNS -37.2 ps, TNS -185.3 ps, hold WNS -0.9 ps
+    [ERROR EST-0104] inconsistent parasitics state
+
+The gates are made in the database, outside the resizer, and the
+estimator kept their new nets as invalid; the probes before had no
+parasitics loaded, so they could not show it. ``flow/cmu/close.tcl`` now
+reads the placement estimate and the extracted routes again after step 0
+(commit ``25ef889``), and the round alone, the third line of
+``make final-top``'s recipe, was run again on the same ``5_route.odb`` and
+``5_route.spef``.
+
+The second round, started at 05:53 UTC::
+
+    close: with the tiles' extra uncertainty, slow setup WNS -20.4 ps, TNS -125.4 ps, hold WNS -0.9 ps
+    scan_out_gate: scan_out[0] from scan_out_chain_0 gated by net7331 (driven by wire7332, 290.0 um from the port) at (489.13, 0.10)
+    scan_out_gate: scan_out[4] from u_import_queue/u_queue/_01161_ gated by net7331 (driven by wire7332, 129.9 um from the port) at (329.05, 0.10)
+    close: with the scan_out gates, slow setup WNS -37.2 ps, TNS -185.3 ps, hold WNS -0.9 ps
+    close: after Vt swaps, slow setup WNS -20.4 ps, TNS -20.4 ps, hold WNS -0.9 ps
+    close: 2 register clock pins on clknet_5_1_0_clk_regs get a leaf buffer at (232.74, 170.37)
+    close: slew: clkbuf_leaf_101_clk_regs/A on clknet_5_1_0_clk_regs gets a BUFx12f_ASAP7_75t_L at (195.40, 174.82)
+    close: slew: scan_out_gate_0/B on net7331 gets a BUFx12f_ASAP7_75t_R at (383.32, 0.23)
+    close: slew: u_dispatch/clkbuf_close24476/A on clknet_5_1_0_clk_regs gets a BUFx12f_ASAP7_75t_L at (187.54, 174.82)
+    close: repaired, estimated slow setup WNS -20.4 ps, TNS -20.4 ps, hold WNS 19.1 ps
+    close: repaired, estimated fast setup WNS 135.7 ps, TNS 0.0 ps, hold WNS 5.0 ps
+    close: 45 cells added, 0 resized, 7 swapped to another threshold voltage, 0 removed
+    close: 45 cells legalized, 78 nets to route again
+
+(Of the six gate lines and fourteen slew lines, one of each kind is
+shown.) The gates cost 16.8 ps at SS before the repairs, which the Vt
+swaps took back. Step 3 then differed from top-18's. top-18's saw one pin
+over the slew limit (``wire10822/A``); this round saw fourteen and none of
+them that one:
+
+* the B inputs of the six gates, on the 290 and 130 um branches that the
+  placement estimate gives ``net7331`` to the ports, each given a
+  ``BUFx12f`` of its own, four of them side by side at (383.3 to 384.0,
+  0.2) and two at one spot at (277.2, 39.2);
+* seven leaf buffers and the new leaf buffer on ``clknet_5_1_0_clk_regs``,
+  which step 2 had split, each given a repeater in a row at y = 174.8 um.
+
+The detailed route of the 78 nets did not converge: 1,371 violations after
+the first pass (top-18: 540), then 353, 336, 127, 124, 101, 96, 53 and 53,
+the last passes the router's single-threaded tile passes of 10 to 15
+minutes each. At 07:25 UTC, 92 minutes in, the run was stopped. No
+``6_1_fill.odb``, final report, GDS or routed netlist with the gates was
+written, so there is no sign-off run of top-19 and no four-state run on a
+routed netlist with the gates.
+
+Probes of step 3
+----------------
+
+Two probe sessions ran the closing round on the same ``5_route.odb`` and
+``5_route.spef`` up to step 3's list of pins over the slew limit, with 4
+threads, and stopped there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Pins over the slew limit after steps 1 and 2
+   * - No gates; the parasitics read a second time, as the fixed round
+       reads them after step 0
+     - ``wire10822/A`` alone, as in top-18
+   * - The gates put in before the parasitics are first read, and no
+       second read
+     - the same fourteen pins as in the second round: seven leaf buffers
+       and the new leaf buffer on ``clknet_5_1_0_clk_regs``, and the six
+       gates' B inputs
+
+So the second read of the parasitics is not what changed step 3: the
+gates are. Why gates at the ``scan_out`` ports put leaf buffers of the
+core clock over the slew limit was not found in this run; ``net7331``, the
+gates' ``test_mode`` net, drives only the tiles' ``test_mode`` pins and the
+gates. With the gates before the first read, the slack read at the routed
+stage is -37.2 ps at SS, 16.8 ps worse than without them, as in the
+second round.
+
+Where this leaves the top
+-------------------------
+
+The top of record stays top-18, which has no gates, and
+``fourstate_netlist`` stays in ``signoff/pending``. top-19's routed
+database (``5_route.odb``) and its extraction are saved in the build
+folder. The next attempt starts there, once the slew path into
+``clkbuf_leaf_101_clk_regs/A`` with the gates in place has been read, and
+gives the gates' B inputs a ``test_mode`` branch of their own, so that
+step 3 has no pins of the gates to repair and sets no repeaters side by
+side at the die's south edge. Where the 53 violations lay was not read:
+the router writes its report only at its end. The log lines are in
+``runs/top-19-close.txt``.

@@ -39,10 +39,13 @@ because five of six chains end on registers without reset
 (`flow/cmu/scan_out_gate.tcl`). On the rebuilt top's placed database the
 four-state runs pass with the gates and fail without them
 (runs/top-19-fourstate-probe.txt), but no routed top with the gates has
-been signed off: top-19, the rebuild that carries them, was stopped in
-its detailed route, before the closing round (runs/top-19). `make signoff
-RELEASE=1` from a clean checkout, which rebuilds both levels of both
-revisions in one run, has not been run.
+been signed off. top-19, the rebuild that carries them, finished its
+detailed route, but its closing round with the gates first stopped on an
+estimator error (EST-0104) and, once that was fixed, its detailed route of
+the 78 changed nets did not converge (53 violations after nine passes)
+and was stopped (runs/top-19). `make signoff RELEASE=1` from a clean
+checkout, which rebuilds both levels of both revisions in one run, has
+not been run.
 
 The tile was rebuilt from committed files on a new machine (tile-11) and
 gave tile-10's figures and sign-off figures to the last digit, as did its
@@ -120,10 +123,14 @@ sign-off run or of the project's own checks stands in `signoff/pending`
 with its figure. None of its rows is a fault of the command itself.
 
 `make signoff` over both revisions has not been run, nor the release
-run: from a clean checkout it rebuilds the tile (59 minutes for tile-11)
-and the top from synthesis (more than 4 hours 19 minutes to the end of
-the detailed route for top-19, which was stopped in it) before the closing
-round, the ECO and six sign-off runs, more than a working session. The databases of record
+run. It now runs the steps that need none of each other's outputs side by
+side (the tile's sign-off and ECO beside the top's build, the top's own
+checks and ECO beside its sign-off), but from a clean checkout it still
+rebuilds the tile (59 minutes for tile-11) and the top from synthesis
+(5 hours 10 minutes to the end of the detailed route for top-19, of which
+the global route's hold repair took 87 minutes and the detailed route 157)
+before the closing round, the ECO and the sign-off runs, more than a
+working session. The databases of record
 were each built and signed off in runs of their own from committed files.
 The repair on the routed top of `flow/cmu/route_repair.tcl` is not a
 flow step (top-15); the closing round of `flow/cmu/close.tcl` is, and
