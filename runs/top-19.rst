@@ -147,7 +147,7 @@ routed netlist with the gates.
 Probes of step 3
 ----------------
 
-Two probe sessions ran the closing round on the same ``5_route.odb`` and
+Three probe sessions ran the closing round on the same ``5_route.odb`` and
 ``5_route.spef`` up to step 3's list of pins over the slew limit, with 4
 threads, and stopped there:
 
@@ -166,8 +166,13 @@ threads, and stopped there:
        gates' B inputs
 
 So the second read of the parasitics is not what changed step 3: the
-gates are. Why gates at the ``scan_out`` ports put leaf buffers of the
-core clock over the slew limit was not found in this run; ``net7331``, the
+gates are. A third probe, the second one again with the slews and the net
+report of ``clknet_5_1_0_clk_regs`` after step 2, read 14.8 ps at its
+driver ``clkbuf_5_1_0_clk_regs/Y`` and 343 to 387 ps at its eight loads,
+on 18.0 fF of wire over about 110 um. That is not a load that a
+``BUFx12f`` sees on such a net: the parasitics that the estimator gives
+the nets which step 2 makes, once the gates are in, are at fault, not the
+clock tree. Why the gates change them was not found; ``net7331``, the
 gates' ``test_mode`` net, drives only the tiles' ``test_mode`` pins and the
 gates. With the gates before the first read, the slack read at the routed
 stage is -37.2 ps at SS, 16.8 ps worse than without them, as in the
@@ -179,9 +184,10 @@ Where this leaves the top
 The top of record stays top-18, which has no gates, and
 ``fourstate_netlist`` stays in ``signoff/pending``. top-19's routed
 database (``5_route.odb``) and its extraction are saved in the build
-folder. The next attempt starts there, once the slew path into
-``clkbuf_leaf_101_clk_regs/A`` with the gates in place has been read, and
-gives the gates' B inputs a ``test_mode`` branch of their own, so that
+folder. The next attempt starts there, once the parasitics of the split
+clock net with the gates in place have been read (for example by making
+the gates with the resizer's own commands, or by estimating that net
+again after step 2), and gives the gates' B inputs a ``test_mode`` branch of their own, so that
 step 3 has no pins of the gates to repair and sets no repeaters side by
 side at the die's south edge. Where the 53 violations lay was not read:
 the router writes its report only at its end. The log lines are in
