@@ -147,7 +147,7 @@ routed netlist with the gates.
 Probes of step 3
 ----------------
 
-Three probe sessions ran the closing round on the same ``5_route.odb`` and
+Four probe sessions ran the closing round on the same ``5_route.odb`` and
 ``5_route.spef`` up to step 3's list of pins over the slew limit, with 4
 threads, and stopped there:
 
@@ -172,7 +172,10 @@ driver ``clkbuf_5_1_0_clk_regs/Y`` and 343 to 387 ps at its eight loads,
 on 18.0 fF of wire over about 110 um. That is not a load that a
 ``BUFx12f`` sees on such a net: the parasitics that the estimator gives
 the nets which step 2 makes, once the gates are in, are at fault, not the
-clock tree. Why the gates change them was not found; ``net7331``, the
+clock tree. A fourth probe, the second one with the placement estimate
+and the extracted routes read once more after step 2, left
+``wire10822/A`` alone over the limit, as in top-18: the gates' B inputs
+went off the list too. Why the gates change the estimate was not found; ``net7331``, the
 gates' ``test_mode`` net, drives only the tiles' ``test_mode`` pins and the
 gates. With the gates before the first read, the slack read at the routed
 stage is -37.2 ps at SS, 16.8 ps worse than without them, as in the
@@ -184,10 +187,9 @@ Where this leaves the top
 The top of record stays top-18, which has no gates, and
 ``fourstate_netlist`` stays in ``signoff/pending``. top-19's routed
 database (``5_route.odb``) and its extraction are saved in the build
-folder. The next attempt starts there, once the parasitics of the split
-clock net with the gates in place have been read (for example by making
-the gates with the resizer's own commands, or by estimating that net
-again after step 2), and gives the gates' B inputs a ``test_mode`` branch of their own, so that
+folder. The next attempt starts there, with the parasitics read again
+after step 2 as in the fourth probe (or the gates made with the resizer's
+own commands), and gives the gates' B inputs a ``test_mode`` branch of their own, so that
 step 3 has no pins of the gates to repair and sets no repeaters side by
 side at the die's south edge. Where the 53 violations lay was not read:
 the router writes its report only at its end. The log lines are in
