@@ -159,6 +159,16 @@ foreach entry $clock_nets {
     -location [list $x $y] -buffer_name clkbuf_close -net_name clknet_close
 }
 
+# The leaf buffers split tree nets that the extracted routes describe
+# whole, and the gates' nets of step 0 sit on the estimate. Read in this
+# state, step 3 of top-19 found 14 pins over the slew limit (the split
+# net's loads at 343 to 387 ps behind a driver at 14.8 ps, and the gates'
+# test_mode inputs) where the routed top without gates had one. Read
+# afresh after step 2, the same database showed only that one pin (the
+# fourth probe of top-19), so the parasitics are read again here.
+cmu_close_parasitics $::env(RESULTS_DIR)/5_route.spef
+cmu_report_slack close "with the leaf buffers, "
+
 # A repeater half-way along the net of a load pin: the driver's master, or
 # the leaf buffer where the driver is no buffer, on whichever corner of the
 # L from the driver to the pin lies outside the tiles
