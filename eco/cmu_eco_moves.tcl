@@ -12,9 +12,12 @@
 # repeaters move to the west end of two of those rows, each on rails of
 # its own. Their nets (clknet_5_12_0_clk_regs, net10886 and the one that
 # wire10901 drives) keep their topology; only their wires change by a few
-# microns. Each entry: instance, and the x and y in um that the legalizer
-# starts from.
+# microns. Each entry: instance, its master and its lower left corner in
+# um in the frozen database, and the x and y in um that the legalizer
+# starts from. The stage stops where the frozen database holds the
+# instance with another master or elsewhere, since the names come from the
+# repair of one build and a rebuild may give them to other cells.
 set eco_moves {
-  {wire10887 84.186 257.850}
-  {wire10901 83.430 258.390}
+  {wire10887 BUFx16f_ASAP7_75t_SL 87.426 259.740 84.186 257.850}
+  {wire10901 BUFx12f_ASAP7_75t_SL 87.642 259.470 83.430 258.390}
 }

@@ -78,25 +78,14 @@ if {[llength $repair_args]} {
 }
 
 # Cells that a level's move list places elsewhere (ECO_MOVES_TCL sets
-# eco_moves: instance, x and y in um), such as the top's clock repeaters
-# at the end of an IR-limited rail
+# eco_moves: instance, its master and lower left corner in the frozen
+# database, and the new x and y, all in um), such as the top's clock
+# repeaters at the end of an IR-limited rail
 set eco_moved [dict create]
 if {[info exists ::env(ECO_MOVES_TCL)] && $::env(ECO_MOVES_TCL) ne ""} {
   source $::env(ECO_MOVES_TCL)
-  set dbu [$block getDbUnitsPerMicron]
-  foreach move $eco_moves {
-    lassign $move name x y
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 982 "eco: the move list names $name, which the frozen database lacks"
-    }
-    set box [$inst getBBox]
-    puts [format "eco: move %s from (%.3f, %.3f) to (%.3f, %.3f)" $name \
-      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $x $y]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    dict set eco_moved $name $inst
-  }
+  source [file join [file dirname [info script]] eco_moves.tcl]
+  set eco_moved [eco_apply_moves $block $eco_moves]
 }
 
 # Long two-pin nets on paths that still miss setup take the top two

@@ -15,7 +15,7 @@ ECO_HOLD_MARGIN ?= 8
 # Fill cells are left out of the share of touched instances
 ECO_FILL := 'FILLER*' 'DECAP*'
 
-.PHONY: eco-tile eco-share-tile eco-slvt-tile eco-timing-tile eco-views-tile \
+.PHONY: eco-moves-check eco-tile eco-share-tile eco-slvt-tile eco-timing-tile eco-views-tile \
   eco-top eco-share-top eco-slvt-top
 
 # Build the frozen tile only where its database is missing
@@ -80,6 +80,12 @@ eco-top: $(TOP_RESULTS)/6_final.odb $(TILE_WORK)/views-$(ECO_VARIANT)/cmu_tile.l
 	$(ECO_TOP_FLOW) do-gds
 	cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory eco-share-top eco-slvt-top
+
+# The top's move list against the frozen top, and three bad lists that
+# must each stop the stage (tests/eco_moves/guard.tcl)
+eco-moves-check:
+	GUARD_ODB=$${GUARD_ODB:-$(TOP_RESULTS)/6_final.odb} openroad -threads 2 -no_init -exit \
+	  $(CURDIR)/tests/eco_moves/guard.tcl
 
 # Share of the frozen top's instances that the ECO touched
 eco-share-top:

@@ -137,6 +137,7 @@ if [ "$full" -eq 1 ]; then
     step fourstate-netlist make fourstate-netlist
     step scan-shift-top make scan-shift-top
     step clock-report-top make clock-report-top CLOCK_TOP_ODB="$PWD/$top_final.odb" CLOCK_TOP_SPEF="$PWD/$top_final.spef"
+    step eco-moves make eco-moves-check
   }
   group top-checks top_checks
   top_checks_pid=$last_group
