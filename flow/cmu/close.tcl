@@ -21,9 +21,11 @@
 #   tile 0's inputs 21.2 ps and hold at tile 7's inputs 10.5 ps better than
 #   flat timing of both netlists does.
 #
-# The round first puts a test_mode gate at each scan_out port (step 0,
-# scan_out_gate.tcl), since the stitch drives the ports from the chains'
-# last flops and five of them take no reset. It then works in this order,
+# The round first moves a clock buffer that stands far from all its loads,
+# where those loads' slew is high, to their centre (step 0, tree_moves.tcl),
+# and puts a test_mode gate at each scan_out port (scan_out_gate.tcl),
+# since the stitch drives the ports from the chains' last flops and five of
+# them take no reset. It then works in this order,
 # each step only where the extracted routes show a miss:
 # 1. cells on failing setup paths change threshold voltage first, since a
 #    swap between the L, R and SL flavours keeps the cell's outline and pins
@@ -37,7 +39,7 @@
 # 5. a long two-pin net on a path that still misses setup gets guides on
 #    the top two routing layers (top-17's flat miss into tile 0 came from a
 #    164 um climb on M3, beside the tile where no cell can stand);
-# 6. new and resized cells, the gates of step 0 among them, are legalized
+# 6. new, resized and moved cells, those of step 0 among them, are legalized
 #    around the locked rest, and only the nets whose pins changed, and the
 #    long nets of step 5, are routed again.
 
@@ -96,14 +98,22 @@ cmu_report_slack close "with the tiles' extra uncertainty, "
 remove_fillers
 set masters [cmu_masters $block]
 
-# 0. Each scan_out port gets its test_mode gate (scan_out_gate.tcl)
+# 0. A clock buffer far from all its loads, with slow loads on the
+#    extracted routes, moves to their centre (tree_moves.tcl). Then each
+#    scan_out port gets its test_mode gate, with a test_mode branch of its
+#    own (scan_out_gate.tcl).
+source [file join [file dirname [info script]] tree_moves.tcl]
+set tree_moved [cmu_tree_far_buffers $block \
+  [cmu_close_setting CMU_CLOSE_TREE_DISTANCE 40] [cmu_close_setting CMU_CLOSE_TREE_SLEW 150]]
+puts "close: [dict size $tree_moved] tree buffers moved"
 source [file join [file dirname [info script]] scan_out_gate.tcl]
-cmu_gate_scan_outputs $block AND2x4_ASAP7_75t_L
-# The gates are made in the database, outside the resizer, so the
-# estimator holds their nets as invalid and the next repair stops on
-# EST-0104 (top-19). The placement estimate and the extracted routes are
-# read again: the gates' new nets take the estimate, the chain nets keep
-# their extracted wires.
+cmu_gate_scan_outputs $block AND2x4_ASAP7_75t_L BUFx4_ASAP7_75t_R [cmu_close_setting CMU_GATE_HOP 80]
+# The gates and the moves are made in the database, outside the resizer,
+# so the estimator holds their nets as invalid and the next repair stops
+# on EST-0104 (top-19). The placement estimate and the extracted routes
+# are read again: the gates' new nets take the estimate, the other nets
+# keep their extracted wires. The moved buffers' nets keep theirs too,
+# as before the move, until they are routed again.
 cmu_close_parasitics $::env(RESULTS_DIR)/5_route.spef
 cmu_report_slack close "with the scan_out gates, "
 
@@ -158,16 +168,6 @@ foreach entry $clock_nets {
   insert_buffer -buffer_cell $leaf_buffer -net [$net getName] -load_pins $pins \
     -location [list $x $y] -buffer_name clkbuf_close -net_name clknet_close
 }
-
-# The leaf buffers split tree nets that the extracted routes describe
-# whole, and the gates' nets of step 0 sit on the estimate. Read in this
-# state, step 3 of top-19 found 14 pins over the slew limit (the split
-# net's loads at 343 to 387 ps behind a driver at 14.8 ps, and the gates'
-# test_mode inputs) where the routed top without gates had one. Read
-# afresh after step 2, the same database showed only that one pin (the
-# fourth probe of top-19), so the parasitics are read again here.
-cmu_close_parasitics $::env(RESULTS_DIR)/5_route.spef
-cmu_report_slack close "with the leaf buffers, "
 
 # A repeater half-way along the net of a load pin: the driver's master, or
 # the leaf buffer where the driver is no buffer, on whichever corner of the
@@ -278,7 +278,7 @@ puts "close: [dict get $changes added] cells added, [dict get $changes resized] 
 if {[dict get $changes removed]} {
   utl::error FLW 971 "close.tcl: [dict get $changes removed] cells were removed, which the round does not allow"
 }
-cmu_reroute_moved $block [dict get $changes moved] close {} $high_nets
+cmu_reroute_moved $block [dict merge [dict get $changes moved] $tree_moved] close {} $high_nets
 
 # Fill, and connect the new cells to the grid
 filler_placement $::env(FILL_CELLS)

@@ -5,9 +5,19 @@
 # shows that flop, and five of the top's six chains end on registers that
 # take no reset, so the port stays unknown after reset until the register
 # is first loaded (the four-state reset run on the routed netlists). Each
-# port therefore gets an AND2 here: A from the chain, B from the buffered
-# test_mode net, so that scan_out is 0 whenever test_mode is 0, as in the
-# RTL, and shows the chain when test_mode is 1 (mode shift).
+# port therefore gets an AND2 here: A from the chain, B from test_mode, so
+# that scan_out is 0 whenever test_mode is 0, as in the RTL, and shows the
+# chain when test_mode is 1 (mode shift).
+#
+# B comes from a branch of test_mode of its own: a buffer beside the
+# test_mode port, then a buffer at each group of gates, in order of
+# distance, with repeaters between so that no hop is longer than
+# CMU_GATE_HOP um. On top-19 the gates took B from the buffered test_mode
+# net that feeds the tiles, whose nearest driver stood 130 to 290 um from
+# them: the net grew by that much, its new loads read 392 to 496 ps of slew
+# against the 320 ps limit on the extracted routes, and its routing again
+# crossed the channel between the tile rows. The branch leaves that net as
+# it was routed.
 #
 # The gate goes in at the start of the closing round, on the routed top,
 # and not at the stitch, so that the synthesis, placement, tree and route
@@ -23,42 +33,21 @@ proc cmu_gate_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Nets that carry a port through buffers, with the buffer that drives each
-# (NULL for the port's own net)
-proc cmu_gate_buffered_nets {bterm} {
-  set reached [dict create]
-  set pending [list [list [$bterm getNet] NULL]]
-  while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry net driver
-    if {[dict exists $reached [$net getName]]} {
-      continue
-    }
-    dict set reached [$net getName] [list $net $driver]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL"} {
-          lappend pending [list $out $inst]
-        }
-      }
-    }
-  }
-  return [dict values $reached]
-}
-
-proc cmu_gate_scan_outputs {block master_name} {
+proc cmu_gate_scan_outputs {block master_name buffer_name {hop_um 80}} {
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     utl::error FLW 980 "scan_out_gate.tcl: no master $master_name"
   }
+  set buffer_master [[ord::get_db] findMaster $buffer_name]
+  if {$buffer_master eq "NULL"} {
+    utl::error FLW 986 "scan_out_gate.tcl: no master $buffer_name"
+  }
   set mode_port [$block findBTerm test_mode]
   if {$mode_port eq "NULL" || [$mode_port getNet] eq "NULL"} {
     utl::error FLW 981 "scan_out_gate.tcl: no test_mode port with a net"
   }
-  set mode_nets [cmu_gate_buffered_nets $mode_port]
+  set gates {}
 
   set gated 0
   foreach bterm [$block getBTerms] {
@@ -76,29 +65,6 @@ proc cmu_gate_scan_outputs {block master_name} {
       }
     }
     lassign [cmu_gate_centre [[lindex [$bterm getBPins] 0] getBBox]] px py
-
-    # B from the buffered test_mode net whose driver stands nearest the
-    # port. The port's own net is left alone, so that the port's load stays
-    # its input buffer's, unless it has no buffer.
-    set best {}
-    set best_distance 0
-    foreach entry $mode_nets {
-      lassign $entry net driver
-      if {$driver eq "NULL"} {
-        if {[llength $mode_nets] > 1} {
-          continue
-        }
-        lassign [cmu_gate_centre [[lindex [$mode_port getBPins] 0] getBBox]] dx dy
-      } else {
-        lassign [cmu_gate_centre [$driver getBBox]] dx dy
-      }
-      set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-      if {![llength $best] || $distance < $best_distance} {
-        set best $entry
-        set best_distance $distance
-      }
-    }
-    lassign $best mode_net mode_driver
 
     # The gate stands at the port and drives it on a net of its own, named
     # after the port where the name is free. A chain net named after the
@@ -121,17 +87,94 @@ proc cmu_gate_scan_outputs {block master_name} {
     $bterm connect $port_net
     [$gate findITerm Y] connect $port_net
     [$gate findITerm A] connect $chain_net
-    [$gate findITerm B] connect $mode_net
     $gate setLocation $px $py
     $gate setPlacementStatus PLACED
-    incr gated
-    puts [format "scan_out_gate: %s from %s gated by %s (driven by %s, %.1f um from the port) at (%.2f, %.2f)" \
-      [$bterm getName] [$chain_net getName] [$mode_net getName] \
-      [expr {$mode_driver eq "NULL" ? "the port" : [$mode_driver getName]}] \
-      [expr {double($best_distance) / $dbu}] [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+    lappend gates [list $gate $px $py]
+    puts [format "scan_out_gate: %s from %s gated at (%.2f, %.2f)" \
+      [$bterm getName] [$chain_net getName] [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
   }
-  if {!$gated} {
+  if {![llength $gates]} {
     utl::error FLW 984 "scan_out_gate.tcl: no scan_out port"
   }
-  return $gated
+  cmu_gate_mode_branch $block $mode_port $gates $buffer_master [expr {round($hop_um * $dbu)}]
+  return [llength $gates]
+}
+
+# A buffer of the branch at (x, y) in database units, driven from net in
+proc cmu_gate_branch_buffer {block master name in x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  $out setSigType SIGNAL
+  [$buffer findITerm A] connect $in
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
+# The gates' test_mode branch: a buffer at the port, then one at each group
+# of gates (gates within a hop of the group's first), nearest first, with
+# repeaters spaced evenly where two stops lie more than a hop apart
+proc cmu_gate_mode_branch {block mode_port gates master hop} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [cmu_gate_centre [[lindex [$mode_port getBPins] 0] getBBox]] x y
+  set order {}
+  foreach entry $gates {
+    lassign $entry gate gx gy
+    lappend order [list [expr {abs($gx - $x) + abs($gy - $y)}] $entry]
+  }
+  set groups {}
+  foreach item [lsort -integer -index 0 $order] {
+    set entry [lindex $item 1]
+    lassign $entry gate gx gy
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex [lindex $groups $i] 0] first fx fy
+      if {abs($gx - $fx) + abs($gy - $fy) <= $hop / 4} {
+        lset groups $i [concat [lindex $groups $i] [list $entry]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $entry]
+    }
+  }
+  set net [cmu_gate_branch_buffer $block $master scan_out_mode_0 [$mode_port getNet] $x $y]
+  puts [format "scan_out_gate: test_mode branch from scan_out_mode_0 at (%.2f, %.2f)" \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set count 1
+  foreach group $groups {
+    set gx 0.0
+    set gy 0.0
+    foreach entry $group {
+      cmu_gate_sum gx gy $entry
+    }
+    set gx [expr {$gx / [llength $group]}]
+    set gy [expr {$gy / [llength $group]}]
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    set hops [expr {max(1, int(ceil(double($distance) / $hop)))}]
+    for {set k 1} {$k <= $hops} {incr k} {
+      set bx [expr {$x + ($gx - $x) * $k / $hops}]
+      set by [expr {$y + ($gy - $y) * $k / $hops}]
+      set net [cmu_gate_branch_buffer $block $master scan_out_mode_$count $net $bx $by]
+      puts [format "scan_out_gate: scan_out_mode_%d at (%.2f, %.2f)%s" $count \
+        [expr {$bx / $dbu}] [expr {$by / $dbu}] [expr {$k < $hops ? ", a repeater" : ""}]]
+      incr count
+    }
+    foreach entry $group {
+      set gate [lindex $entry 0]
+      [$gate findITerm B] connect $net
+      puts "scan_out_gate: [$gate getName] B from [$net getName]"
+    }
+    set x $gx
+    set y $gy
+  }
+}
+
+proc cmu_gate_sum {xname yname entry} {
+  upvar $xname gx $yname gy
+  lassign $entry gate x y
+  set gx [expr {$gx + $x}]
+  set gy [expr {$gy + $y}]
 }
