@@ -78,6 +78,68 @@ proc cmu_close_parasitics {spef} {
   }
 }
 
+# A copy of a SPEF file without the nets named in nets, so that those
+# take the placement estimate: the nets of a moved cell, whose extracted
+# wires no longer reach it
+proc cmu_close_spef_without {spef nets out} {
+  set skip [dict create]
+  foreach net $nets {
+    dict set skip $net 1
+  }
+  set in [open $spef r]
+  set text [read $in]
+  close $in
+  set names [dict create]
+  set kept {}
+  set dropped 0
+  set section ""
+  set skipping 0
+  foreach line [split $text "\n"] {
+    if {$skipping} {
+      if {[string match {\*END*} $line]} {
+        set skipping 0
+      }
+      continue
+    }
+    if {[regexp {^\*([A-Z_]+)} $line -> keyword] && $keyword ne "END"} {
+      set section $keyword
+      if {$keyword eq "D_NET"} {
+        regexp {^\*D_NET\s+(\S+)} $line -> index
+        set name [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]
+        set skipping [dict exists $skip $name]
+        if {$skipping} {
+          incr dropped
+          continue
+        }
+      }
+    } elseif {$section eq "NAME_MAP" && [regexp {^(\*[0-9]+)\s+(\S+)} $line -> index name]} {
+      dict set names $index [string map {\\ ""} $name]
+    }
+    lappend kept $line
+  }
+  if {$dropped != [llength $nets]} {
+    utl::error FLW 972 "close.tcl: [llength $nets] nets to leave out of $spef, $dropped found"
+  }
+  set file [open $out w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+  unset text kept
+}
+
+# The pins over the slew limit
+proc cmu_close_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 # The constraints against the built tree, the scan ports' too, read once
 # the extracted routes are in: the SDC counts the port budgets from the
 # register at the mean clock arrival, which the parasitics decide.
@@ -89,6 +151,11 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 cmu_report_slack close "routed "
 report_check_types -max_slew -max_capacitance -violators
+# Step 3 repairs these pins too: the repairs before it estimate the nets
+# they touch on placement, which on top-19 hid the one pin that the
+# extracted routes put over the limit (wire10822/A, 329 ps), and the final
+# extraction found it again.
+set extracted_slew_pins [cmu_close_slew_pins]
 
 # Extra uncertainty at the tiles' clock pins
 source [file join [file dirname [info script]] tile_margin.tcl]
@@ -112,9 +179,27 @@ cmu_gate_scan_outputs $block AND2x4_ASAP7_75t_L BUFx4_ASAP7_75t_R [cmu_close_set
 # so the estimator holds their nets as invalid and the next repair stops
 # on EST-0104 (top-19). The placement estimate and the extracted routes
 # are read again: the gates' new nets take the estimate, the other nets
-# keep their extracted wires. The moved buffers' nets keep theirs too,
-# as before the move, until they are routed again.
-cmu_close_parasitics $::env(RESULTS_DIR)/5_route.spef
+# keep their extracted wires, but for the nets of the moved buffers,
+# which take the estimate too. Read with their extracted wires, the moved
+# buffer's input net kept its old short wire and its output net lost its
+# long one, so the subtree's clock read early, and the hold repair of the
+# fourth attempt on top-19 answered 42 endpoints with 50 buffers.
+set moved_nets {}
+foreach inst [dict values $tree_moved] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend moved_nets [$net getName]
+    }
+  }
+}
+if {[llength $moved_nets]} {
+  puts "close: nets of the moved buffers, on the placement estimate: $moved_nets"
+  cmu_close_spef_without $::env(RESULTS_DIR)/5_route.spef $moved_nets $::env(RESULTS_DIR)/6_1_close_moved.spef
+  cmu_close_parasitics $::env(RESULTS_DIR)/6_1_close_moved.spef
+} else {
+  cmu_close_parasitics $::env(RESULTS_DIR)/5_route.spef
+}
 cmu_report_slack close "with the scan_out gates, "
 
 source $::env(FASTROUTE_TCL)
@@ -235,20 +320,9 @@ proc cmu_close_repeater {block pin_name why} {
 
 # 3. Slew on the extracted routes. repair_design stops here on a net whose
 #    global route reaches one of its 49 pins (RSZ-0074), so each pin over
-#    the limit gets a repeater of its own.
-proc cmu_close_slew_pins {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
-foreach pin_name [cmu_close_slew_pins] {
+#    the limit, on the extracted routes before step 0 or now, gets a
+#    repeater of its own.
+foreach pin_name [lsort -unique [concat $extracted_slew_pins [cmu_close_slew_pins]]] {
   cmu_close_repeater $block $pin_name "slew"
 }
 
