@@ -49,49 +49,82 @@ proc cmu_gate_scan_outputs {block master_name buffer_name {hop_um 80}} {
   }
   set gates {}
 
-  set gated 0
   foreach bterm [$block getBTerms] {
     if {![string match {scan_out*} [$bterm getName]]} {
       continue
     }
-    set chain_net [$bterm getNet]
-    if {$chain_net eq "NULL"} {
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL"} {
       utl::error FLW 982 "scan_out_gate.tcl: [$bterm getName] has no net"
     }
-    foreach iterm [$chain_net getITerms] {
-      if {[$iterm isOutputSignal] && [string match AND2* [[[$iterm getInst] getMaster] getName]]
-          && [string match scan_out_gate* [[$iterm getInst] getName]]} {
-        utl::error FLW 983 "scan_out_gate.tcl: [$bterm getName] is already gated"
-      }
-    }
-    lassign [cmu_gate_centre [[lindex [$bterm getBPins] 0] getBBox]] px py
-
-    # The gate stands at the port and drives it on a net of its own, named
-    # after the port where the name is free. A chain net named after the
-    # port is renamed, since the netlist would otherwise write it as the
-    # port and give the port two drivers.
     set index [regsub -all {[^0-9]} [$bterm getName] {}]
-    if {[$chain_net getName] eq [$bterm getName]} {
-      if {![$chain_net rename "scan_out_chain_$index"]} {
-        utl::error FLW 985 "scan_out_gate.tcl: could not rename net [$chain_net getName]"
+    if {[$block findInst "scan_out_gate_$index"] ne "NULL"} {
+      utl::error FLW 983 "scan_out_gate.tcl: [$bterm getName] is already gated"
+    }
+    set gated_name "scan_out_gated_$index"
+    if {[$block findNet $gated_name] ne "NULL"} {
+      utl::error FLW 987 "scan_out_gate.tcl: a net $gated_name exists already"
+    }
+    set driver NULL
+    set loads 0
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
       }
     }
     set gate [odb::dbInst_create $block $master "scan_out_gate_$index"]
-    set port_net_name [$bterm getName]
-    if {[$block findNet $port_net_name] ne "NULL"} {
-      set port_net_name "scan_out_gated_$index"
+    set gated_net [odb::dbNet_create $block $gated_name]
+    $gated_net setSigType SIGNAL
+
+    # The port must stay behind a buffer (the sign-off's port_buffers item
+    # failed on top-19's fifth closing round, whose gates drove the ports).
+    # Where the port's buffer drives the port alone, the gate goes ahead of
+    # it, beside it, and the port's net stays as routed. Where the port's
+    # net also feeds logic, the gate takes that net and a new port buffer
+    # stands between the gate and the port.
+    if {$driver ne "NULL" && $loads == 0 && [string match BUF* [[$driver getMaster] getName]]} {
+      set input [$driver findITerm A]
+      set chain_net [$input getNet]
+      $input disconnect
+      [$gate findITerm A] connect $chain_net
+      [$gate findITerm Y] connect $gated_net
+      $input connect $gated_net
+      lassign [cmu_gate_centre [$driver getBBox]] px py
+      set how "ahead of its port buffer [$driver getName]"
+    } else {
+      # A net named after the port is renamed, since the netlist would
+      # otherwise write it as the port and give the port two drivers.
+      set chain_net $port_net
+      if {[$chain_net getName] eq [$bterm getName]} {
+        if {![$chain_net rename "scan_out_chain_$index"]} {
+          utl::error FLW 985 "scan_out_gate.tcl: could not rename net [$chain_net getName]"
+        }
+      }
+      set port_net_name [$bterm getName]
+      if {[$block findNet $port_net_name] ne "NULL"} {
+        set port_net_name "scan_out_port_$index"
+      }
+      set new_port_net [odb::dbNet_create $block $port_net_name]
+      $new_port_net setSigType SIGNAL
+      $bterm disconnect
+      $bterm connect $new_port_net
+      [$gate findITerm A] connect $chain_net
+      [$gate findITerm Y] connect $gated_net
+      set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+      [$port_buffer findITerm A] connect $gated_net
+      [$port_buffer findITerm Y] connect $new_port_net
+      lassign [cmu_gate_centre [[lindex [$bterm getBPins] 0] getBBox]] px py
+      $port_buffer setLocation $px $py
+      $port_buffer setPlacementStatus PLACED
+      set how "with a new port buffer [$port_buffer getName]"
     }
-    set port_net [odb::dbNet_create $block $port_net_name]
-    $port_net setSigType SIGNAL
-    $bterm disconnect
-    $bterm connect $port_net
-    [$gate findITerm Y] connect $port_net
-    [$gate findITerm A] connect $chain_net
     $gate setLocation $px $py
     $gate setPlacementStatus PLACED
     lappend gates [list $gate $px $py]
-    puts [format "scan_out_gate: %s from %s gated at (%.2f, %.2f)" \
-      [$bterm getName] [$chain_net getName] [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+    puts [format "scan_out_gate: %s from %s gated %s at (%.2f, %.2f)" \
+      [$bterm getName] [$chain_net getName] $how [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
   }
   if {![llength $gates]} {
     utl::error FLW 984 "scan_out_gate.tcl: no scan_out port"
