@@ -52,6 +52,8 @@ final-top: synth-top
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cmu/close.tcl RUN_LOG_NAME_STEM=6_1_close
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 	$(TOP_FLOW) do-6_report
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cmu/close_swap.tcl RUN_LOG_NAME_STEM=6_1_close_swap
+	$(TOP_FLOW) do-6_report
 	$(TOP_FLOW) do-gds
 
 # Check the newer of the global and the legal placement
