@@ -276,8 +276,9 @@ end on registers without reset, so outside mode ``shift`` the ports are
 unknown after reset until those registers are first loaded. The flow now
 gates each top ``scan_out`` port with ``test_mode`` in the closing round
 (``flow/cmu/scan_out_gate.tcl``), which makes the ports 0 while
-``test_mode`` is 0, as in the RTL. No database with the gates has been
-signed off yet (runs/top-19).
+``test_mode`` is 0, as in the RTL; the gates take ``test_mode`` through
+buffers of their own along the south edge, and each port stays behind a
+buffer. No database with the gates has been signed off yet (runs/top-19).
 
 Typical-only macro view
 -----------------------
@@ -452,10 +453,10 @@ What was not checked
   revisions sees ``scan_out`` unknown for about 114 cycles after reset,
   outside mode ``shift`` (``signoff/pending``, ``fourstate_netlist``).
   Don't compare ``scan_out`` before the first shift. The gates that the
-  flow now puts at the ports (Scan, above) remove this; on the rebuilt
-  top's placed database with the gates all three runs passed, but no
-  routed database with them has been built to the end or signed off
-  (runs/top-19).
+  flow now puts at the ports (Scan, above) remove this: on top-19's routed
+  netlist with the gates all three runs passed, but that top's sign-off
+  run failed the port buffers, and the top rebuilt with a buffer behind
+  each gate has not been signed off (runs/top-19).
 * Timing through the bank macros rests on the typical-only view (above).
 * The extraction has one set of rules, so no RC corner is analysed
   beyond it.

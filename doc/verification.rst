@@ -431,22 +431,26 @@ databases signed off so far. The 1.15 GHz netlists gave the same result
 (runs/eco-top-02).
 
 The flow now keeps the RTL's value at the ports instead: step 0 of the
-top's closing round (``flow/cmu/scan_out_gate.tcl``) puts an AND2 at each
-``scan_out`` port, with the chain on one input and the buffered
-``test_mode`` on the other, so that ``scan_out`` is 0 whenever
-``test_mode`` is 0 and shows its chain in mode ``shift``. The gates go in
-on the routed top, so that synthesis, placement, tree and route stay those
-that the closing round was tuned on. No routed top with the gates has yet
-been signed off. A probe on the rebuilt top's placed database
-(``3_place.odb``, the same database before and after) showed the effect:
-with the six gates put in by the same script, all three runs passed, with
-``scan_out`` known at every sample; without them, the same netlist failed
-on ``scan_out`` as top-18's did (runs/top-19). top-19's closing round
-with the gates did not reach a routed database: its detailed route of the
-changed nets did not converge and was stopped (runs/top-19), so the run on
-a routed netlist with the gates has not been made. The check of record stays
-the run on the routed netlists, and ``signoff/pending`` keeps
-``fourstate_netlist`` until it passes there on both revisions.
+top's closing round (``flow/cmu/scan_out_gate.tcl``) puts an AND2 in front
+of each ``scan_out`` port, with the chain on one input and ``test_mode``,
+through a branch of buffers of its own, on the other, so that
+``scan_out`` is 0 whenever ``test_mode`` is 0 and shows its chain in mode
+``shift``. The gates go in on the routed top, so that synthesis,
+placement, tree and route stay those that the closing round was tuned on.
+A probe on the rebuilt top's placed database (``3_place.odb``, the same
+database before and after) showed the effect first: with the six gates,
+all three runs passed; without them, the same netlist failed on
+``scan_out`` as top-18's did (runs/top-19). On top-19's routed netlist
+from its fifth closing round, the first with the gates to reach a routed
+database, ``make fourstate-netlist`` passed all three runs with
+``scan_out`` known at every sample (runs/top-19-checks.txt). That top's
+sign-off run failed one item, the port buffers: its gates drove the
+ports. The gate now stands ahead of each port's buffer, or drives the port
+through a new one, and a sixth round on the same route built that top
+(runs/top-19); it has not been signed off. The check of record stays the
+run on the routed netlists of the signed-off revisions, and
+``signoff/pending`` keeps ``fourstate_netlist`` until it passes there on
+both revisions.
 
 With the reset of ``axil_bvalid`` cut in a scratch copy of the top
 netlist (the reset input of the gate ahead of its flop tied to 1), both

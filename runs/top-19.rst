@@ -181,16 +181,190 @@ gates. With the gates before the first read, the slack read at the routed
 stage is -37.2 ps at SS, 16.8 ps worse than without them, as in the
 second round.
 
+What the probes got wrong
+-------------------------
+
+The probes read the slews of the split ``clknet_5_1_0_clk_regs`` and of
+the gates' B inputs as an artefact of the estimate, since a second read
+of the extraction made them vanish. The third round below, which routed
+them, showed the estimate right: the second read had put back the
+extracted wires of the nets as they were before the round (the
+tiles' ``test_mode`` net without its branches to the gates, the clock net
+before its split), and so hid real slews. Why the second round's step 3
+saw them and top-18's did not is not settled; the repairs before step 3
+re-estimate on placement the nets they touch.
+
+Third round: routed, and missed
+-------------------------------
+
+Commit ``6705723`` read the parasitics again after step 2, as the fourth
+probe had, and the round ran alone on the same ``5_route.odb`` (12
+threads), then the final report and the GDS. Step 3 saw only
+``wire10822/A``; the hold repair set 11 buffers; 41 cells were added and
+85 nets routed again. The detailed route converged: 669 violations after
+the first pass, then 160, 150, 7, 7, 2, 2 and 0, in 64 minutes. The final
+report on the new extraction::
+
+    final: slow setup WNS -5.3 ps, TNS -14.5 ps, hold WNS 18.3 ps
+    final: fast setup WNS 155.4 ps, TNS 0.0 ps, hold WNS -44.0 ps
+
+with twelve pins over the 320 ps slew limit:
+
+* the six gates' B inputs, 392 to 496 ps: on ``net7331``, the tiles'
+  buffered ``test_mode`` net, 130 to 290 um from its driver ``wire7332``;
+  routed again, the net grew from 0.081 to 0.120 pF and from 14.6 to
+  23.6 kohm of summed resistance;
+* the new leaf buffer and five leaf buffers on ``clknet_5_1_0_clk_regs``,
+  328 to 349 ps. Its driver ``clkbuf_5_1_0_clk_regs`` stands at (141.4,
+  174.7) in the channel between the tile rows and all nine loads 88 to
+  110 um east of it (181 to 205 ps on the extraction before the round, a
+  probe). Routed again, the net ran on M2 from x = 142.5 to 222.2 um and
+  its summed resistance went from 3.7 to 6.1 kohm.
+
+The hold miss, -39.8 ps at FF into ``u_dispatch/credits[24]``, is that
+clock net: 109 ps of wire to ``clkbuf_leaf_433_clk_regs/A``. The setup
+miss, -5.3 ps at SS from ``fft_ready`` to
+``u_output_fifo/skid_data[1]``, was not traced further. The sign-off and
+ECO runs started on this top were stopped at once.
+
+Fourth and fifth rounds
+-----------------------
+
+Commit ``e29cbc6`` changed three things:
+
+* the gates take ``test_mode`` from a branch of their own
+  (``scan_out_gate.tcl``): a ``BUFx4`` beside the ``test_mode`` port,
+  one at each group of gates, nearest first, and repeaters so that no hop
+  exceeds 80 um: five buffers at (272.4, 0.1), (329.3, 0.1), (382.8,
+  0.1), (436.3, 0.1) and (489.9, 0.1) before legalization. ``net7331`` is
+  left as routed;
+* a clock buffer on a net that step 2 splits, with every load more than
+  40 um away and a load slew over 150 ps on the extraction, moves to its
+  loads' centre (``tree_moves.tcl``). On this top that is
+  ``clkbuf_5_1_0_clk_regs`` alone, to (237.4, 170.8), at thresholds of
+  60, 100 and 150 ps; without the condition on step 2's nets, 5 buffers
+  qualify at 150 ps and 11 at 60 ps, among them the band's clock
+  repeaters that the 1.15 GHz ECO's IR fix moves (a probe);
+* the read after step 2 is gone.
+
+The fourth round ran its repairs and was stopped in its detailed route,
+because its log showed two faults of the model. Step 3 found no pin at
+all, not even ``wire10822/A`` (329 ps on the extraction): the repairs
+before it estimate on placement the nets they touch. And the moved
+buffer's nets were still read with their extracted wires, the input net
+with its short one from the buffer's old place and the output net with
+its long one. Commit ``125fac2`` leaves the moved buffers' nets out of the
+SPEF that the round reads after step 0, so that they take the placement
+estimate, and gives step 3 the pins over the limit on the extraction
+before any change as well as those over it after step 2. The fourth
+round's hold repair set 50 buffers on 42 endpoints (the third: 11), which
+was then taken as a sign of that model; the fifth round, on the estimate,
+set 50 on 45, so those buffers answer the move itself, which brings the
+clock of ``clkbuf_5_1_0_clk_regs``'s subtree earlier (the worst of them
+are scan inputs, ``u_drain_corner/out_data[47]/SI`` at -18.6 ps FF).
+
+Fifth round
+-----------
+
+The fifth round ran alone on the same ``5_route.odb`` (12 threads), then
+the final report and the GDS::
+
+    close: tree buffer clkbuf_5_1_0_clk_regs (clknet_5_1_0_clk_regs) moves from (141.37, 174.69) to its 9 loads' centre (237.36, 170.79): nearest load 87.8 um, worst load slew 205.2 ps
+    close: nets of the moved buffers, on the placement estimate: clknet_4_0_0_clk_regs clknet_5_1_0_clk_regs
+    close: with the scan_out gates, slow setup WNS -37.2 ps, TNS -185.3 ps, hold WNS -23.0 ps
+    close: after Vt swaps, slow setup WNS -20.4 ps, TNS -20.4 ps, hold WNS -23.0 ps
+    close: slew: wire10822/A on net12634 gets a BUFx16f_ASAP7_75t_SL at (511.06, 84.92)
+    close: repaired, estimated slow setup WNS -20.4 ps, TNS -20.4 ps, hold WNS 19.1 ps
+    close: repaired, estimated fast setup WNS 135.7 ps, TNS 0.0 ps, hold WNS 5.0 ps
+    close: 63 cells added, 0 resized, 8 swapped to another threshold voltage, 0 removed
+    close: 64 cells legalized, 116 nets to route again
+
+The slow setup figure carries the tiles' extra uncertainty of the round
+(``u_tile0/scan_in[1]``, as in top-18). The detailed route converged in 42
+minutes: 511, 230, 195, 6, 4, 4 and 0 violations. The final report on the
+new extraction::
+
+    final: slow setup WNS -0.3 ps, TNS -0.3 ps, hold WNS 18.2 ps
+    final: fast setup WNS 168.3 ps, TNS 0.0 ps, hold WNS 8.8 ps
+
+with no pin over the slew limit. The one setup miss of the flow's own
+report is ``fft_ready`` to ``u_output_fifo/skid_data[2]`` at SS, by
+0.31 ps; the sign-off run, not this report, decides it.
+
+The fifth round's checks
+------------------------
+
+The project's own checks ran on the fifth round's database and netlist
+(``runs/top-19-checks.txt``): the four-state reset runs on the routed
+netlist passed all three, with ``scan_out`` known at every sample, the
+first routed netlist with the gates to do so; scan shift passed through
+the tile's 4 and the top's 6 chains; the floorplan check, the SLVT share
+(2.2% of 58,211 cells), the clock report (tile pins within 38.3 ps at SS,
+port registers 459.8 to 502.3 ps) and the move list's check of the ECO
+passed; 130 setup endpoints lie within 40 ps of zero at SS.
+
+Its sign-off run (``signoff run -j 3 --record signoff/cmu.toml``) failed
+one item of ``electrical``::
+
+    FAIL  electrical   12 of 13 items passed, 1091 s
+            fail port_buffers: 6 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 1 more
+
+The gates drove the ports: the script had put each gate between the port
+and the net that reached it, behind the port's buffer. ``slack`` passed
+(its -0.3 ps in the flow's report read as met), as did every other check
+that had finished when this record was written (``runs/top-19-signoff.txt``).
+The ECO on this top (``make eco-top``) was started beside the sign-off
+and stopped in its detailed route once the miss was known.
+
+Sixth round and the swap stage
+------------------------------
+
+Commit ``200f571`` puts each gate ahead of the port's buffer where that
+buffer drives the port alone (ports 0 to 3, ``BUFx16f``), so that the
+port's net stays as routed, and drives the port through a new ``BUFx4``
+where the port's net also feeds logic (ports 4 and 5). The sixth round ran
+on a copy of ``5_route.odb`` and ``5_route.spef`` in the flow variant
+``close6``, so that the fifth round's sign-off, still running on
+``base``, kept its files. The gates cost 32.1 ps at SS before the repairs
+(the fifth round: 37.2 ps); 65 cells were added and 118 nets routed again,
+in 42 minutes (500, 225, 198, 6, 4, 4, 7 and 0 violations). The final
+report read setup -1.5 ps at SS, hold +8.8 ps at FF and no pin over the
+slew limit. A sign-off run of ``electrical`` and ``slack`` on this
+database, from a copy of ``signoff/cmu.toml`` with its files switched to
+``close6`` (a probe, not the record), passed ``electrical`` and failed
+``slack`` by 1.1 ps, on ``fft_ready`` to ``u_output_fifo/skid_data[2]``
+at SS.
+
+That path lay within the round's margin only on the final extraction. A
+new stage, ``flow/cmu/close_swap.tcl`` (commit ``ddf1baa``, now in
+``make final-top`` between two runs of the final report), reads the closed
+top with the final report's extraction and swaps threshold voltages on the
+paths within 5 ps of setup; a swap changes no wire, and the stage stops on
+any other change. Its first try stopped with a segmentation fault in the
+repair; it needs the incremental global route open, as the closing round
+has it. The second swapped 4 cells, and the final report on the new
+extraction read::
+
+    final: slow setup WNS 13.7 ps, TNS 0.0 ps, hold WNS 18.2 ps
+    final: fast setup WNS 179.5 ps, TNS 0.0 ps, hold WNS 8.8 ps
+
+A second probe sign-off run of the same kind on the swapped database
+passed both::
+
+    PASS  electrical   13 of 13 items passed, 333 s
+    PASS  slack        30 of 30 items passed, 333 s
+
+The four-state runs and scan shift passed on the sixth round's netlist
+and database before the swaps, and the four-state runs again after them. The database is in the build folder under
+``close6``, the same sequence as ``make final-top`` at ``ddf1baa`` on
+top-19's route. It has not had a whole sign-off run.
+
 Where this leaves the top
 -------------------------
 
-The top of record stays top-18, which has no gates, and
-``fourstate_netlist`` stays in ``signoff/pending``. top-19's routed
-database (``5_route.odb``) and its extraction are saved in the build
-folder. The next attempt starts there, with the parasitics read again
-after step 2 as in the fourth probe (or the gates made with the resizer's
-own commands), and gives the gates' B inputs a ``test_mode`` branch of their own, so that
-step 3 has no pins of the gates to repair and sets no repeaters side by
-side at the die's south edge. Where the 53 violations lay was not read:
-the router writes its report only at its end. The log lines are in
-``runs/top-19-close.txt``.
+The top of record stays top-18, and ``fourstate_netlist`` stays in
+``signoff/pending``. The sixth round's swapped database is the candidate:
+its sign-off run (about two hours, most of it the DRC), then the ECO on
+it, the ECO's sign-off run and the checks of both revisions come next. The
+clock buffer that the round moves changes the tree of record, so the flat
+timing and the clock report must be read again on it.

@@ -36,16 +36,19 @@ revisions, which sees `scan_out` unknown for about 114 cycles after reset
 because five of six chains end on registers without reset
 (`signoff/pending`), and the release run. The flow now gates each top
 `scan_out` port with `test_mode` in the closing round
-(`flow/cmu/scan_out_gate.tcl`). On the rebuilt top's placed database the
-four-state runs pass with the gates and fail without them
-(runs/top-19-fourstate-probe.txt), but no routed top with the gates has
-been signed off. top-19, the rebuild that carries them, finished its
-detailed route, but its closing round with the gates first stopped on an
-estimator error (EST-0104) and, once that was fixed, its detailed route of
-the 78 changed nets did not converge (53 violations after nine passes)
-and was stopped (runs/top-19). `make signoff RELEASE=1` from a clean
-checkout, which rebuilds both levels of both revisions in one run, has
-not been run.
+(`flow/cmu/scan_out_gate.tcl`). top-19, the rebuild that carries the
+gates, took six closing rounds on its routed database (runs/top-19). The
+fifth gave a routed top on which the four-state runs pass, as do scan
+shift, the floorplan, SLVT and clock checks (runs/top-19-checks.txt), but
+its sign-off run failed the port-buffer item, because the gates drove the
+ports. The sixth puts each gate ahead of the port's buffer, and a new
+last stage of `make final-top` (`flow/cmu/close_swap.tcl`) swaps
+threshold voltages on the final extraction where setup is within 5 ps.
+On that top the four-state runs pass and a probe sign-off run of the
+electrical and slack checks passes, but it has had no whole sign-off run
+and no ECO yet. So top-18 stays the top of record. `make signoff
+RELEASE=1` from a clean checkout, which rebuilds both levels of both
+revisions in one run, has not been run.
 
 The tile was rebuilt from committed files on a new machine (tile-11) and
 gave tile-10's figures and sign-off figures to the last digit, as did its
@@ -73,7 +76,7 @@ revision's sign-off runs are the ones with `--record`, whose rows stand in
 | SLVT share | at most 32% of cells at each level | tile 0.2%, top 2.2% | tile 0.2%, top 2.3% | `make slvt-tile`, `make slvt-top`, `make eco-slvt-top` |
 | Flat timing | met at SS and FF | setup +13.2 ps at SS, hold +6.2 ps at FF (top-17: setup -14.5 ps into tile 0) | setup +11.3 ps at SS, hold +10.0 ps at FF | runs/top-18-flat.txt, runs/eco-top-02-flat.txt |
 | Scan shift | every chain shifts | tile 4 chains, top 6 chains | top 6 chains on the ECO netlists | `make scan-shift-top`, runs/top-18, runs/eco-top-02 |
-| Four-state reset | no unknown control output after reset | RTL: none, in three reset runs. Routed netlists (top-18): every output known but `scan_out`, whose chains end on registers without reset (five of six chains); fails, pending `fourstate_netlist`. Placed top-19 with the closing round's `scan_out` gates (probe): all three runs pass; without them, fail | as the 1.10 GHz revision; fails | `make fourstate`, `make fourstate-netlist`, runs/top-19-fourstate-probe.txt |
+| Four-state reset | no unknown control output after reset | RTL: none, in three reset runs. Routed netlists (top-18): every output known but `scan_out`, whose chains end on registers without reset (five of six chains); fails, pending `fourstate_netlist`. Placed top-19 with the closing round's `scan_out` gates (probe): all three runs pass; without them, fail. Routed top-19 (fifth closing round, not signed off: port buffers) with the gates: all three runs pass | as the 1.10 GHz revision; fails | `make fourstate`, `make fourstate-netlist`, runs/top-19-fourstate-probe.txt, runs/top-19-checks.txt |
 | Clock report | latency and skew at ports and tile pins | tile pins within 38.3 ps at SS; clk port registers 459.7 to 504.1 ps at SS | tile pins within 38.2 ps at SS; clk port registers 459.8 to 503.7 ps at SS | runs/top-18-clock.txt, runs/eco-top-02-clock.txt |
 | Load of the ECO | setup endpoints within 40 ps of zero at SS | 129 at the top (2,908 cells is 5%) | | `make near-critical-top`, runs/top-18 |
 | A stage at 869 ps, routed tile (DR-11) | met | +49.8 ps (+89.8 ps at 909 ps) | | runs/tile-09 |
