@@ -349,10 +349,11 @@ extraction read::
     final: fast setup WNS 179.5 ps, TNS 0.0 ps, hold WNS 8.8 ps
 
 A second probe sign-off run of the same kind on the swapped database
-passed both::
+passed both, and ``clocks`` too::
 
     PASS  electrical   13 of 13 items passed, 333 s
     PASS  slack        30 of 30 items passed, 333 s
+    PASS  clocks       16 of 16 items passed, 953 s
 
 The four-state runs and scan shift passed on the sixth round's netlist
 and database before the swaps, and the four-state runs again after them. The database is in the build folder under
