@@ -55,4 +55,5 @@ top-19,cmu,6_1_close (route stopped),-20.4,-20.4,5.0,0,53,180133,n/a
 top-19,cmu,6_final (closing round 3),-5.3,-14.5,-44.0,0,0,180133,61280
 top-19,cmu,6_final (closing round 5),-0.3,-0.3,8.8,0,0,180133,61302
 top-19,cmu,6_final (closing round 6),-1.5,-1.7,8.8,0,0,180133,61304
-top-19,cmu,6_final (closing round 6 and close_swap),13.7,0.0,8.8,0,0,180133,61304
+top-19,cmu,6_final (closing round 6 and close_swap at ddf1baa; ten nets open),13.7,0.0,8.8,0,0,180133,61304
+top-19,cmu,6_final (closing round 6 and close_swap at ca66ab5),7.1,0.0,8.8,0,0,180133,61304

@@ -4,18 +4,18 @@ cmu,bench_cycles,12533
 cmu,bench_sorted_atoms_per_kcycle,90
 cmu,bench_window_end_ns,7385
 cmu,bench_window_start_ns,86
-cmu,cell_area_um2,7496.7
+cmu,cell_area_um2,7500.26
 cmu,core_area_um2,180133
 cmu,die_area_um2,181192
 cmu,excepted_endpoints,0
 cmu,exceptions,2
-cmu,hold_slack_ns,0.007674
+cmu,hold_slack_ns,0.008795
 cmu,period_ns,0.909
-cmu,power_mw,460.378
-cmu,setup_slack_ns,0.013171
+cmu,power_mw,460.35
+cmu,setup_slack_ns,0.007446
 cmu,synth_cells,42927
-cmu,timed_endpoints,33576
-cmu,wire_length_um,407361
+cmu,timed_endpoints,33570
+cmu,wire_length_um,407745
 cmu_eco,bench_atoms_per_kcycle,373
 cmu_eco,bench_cycles,12533
 cmu_eco,bench_sorted_atoms_per_kcycle,90

@@ -312,7 +312,7 @@ one item of ``electrical``::
 The gates drove the ports: the script had put each gate between the port
 and the net that reached it, behind the port's buffer. ``slack`` passed
 (its -0.3 ps in the flow's report read as met), as did every other check
-that had finished when this record was written (``runs/top-19-signoff.txt``).
+that had finished when this record was written (``runs/top-19-round5-signoff.txt``).
 The ECO on this top (``make eco-top``) was started beside the sign-off
 and stopped in its detailed route once the miss was known.
 
@@ -359,6 +359,55 @@ The four-state runs and scan shift passed on the sixth round's netlist
 and database before the swaps, and the four-state runs again after them. The database is in the build folder under
 ``close6``, the same sequence as ``make final-top`` at ``ddf1baa`` on
 top-19's route. It has not had a whole sign-off run.
+
+The swap stage left ten nets open
+---------------------------------
+
+The whole sign-off run of the swapped database (``signoff run -j 3
+--record signoff/cmu.toml``, with the database copied from ``close6`` to
+``base``) failed three checks on the same ten nets in ``u_output_fifo``,
+where the four swapped cells stand (``runs/top-19-close.txt``)::
+
+    FAIL  parasitics   0 of 3 items passed, 673 s
+            fail SS: 10 of 58552 loaded nets have no or partial parasitics (unrouted or open?): u_output_fifo/net8756, u_output_fifo/net8371, ...
+    FAIL  lvs          6 of 7 items passed, 974 s
+    FAIL  routing      5 of 6 items passed, 1827 s
+
+The database showed why: those nets had no wires at all (``net8756``, with
+89 pins, among them), while the closed database before the swaps had
+wires on all 58,552 signal nets. The incremental global route that the
+stage had opened to keep ``repair_timing`` from crashing took the wires
+off the nets of the cells that the repair touched, and nothing routed them
+again. The final report extracted nothing for them, so its +13.7 ps, and
+the probe sign-off runs' passes of ``slack``, rested on ten nets without
+load. Every other check of that run up to ``gatesim`` passed. The run was
+stopped, and the ECO that had started on the same database with it.
+
+Commit ``ca66ab5`` rewrites the stage without the global route and without
+the resizer: it takes the worst path below a 10 ps margin, tries each
+faster flavour (R to L to SL) of each data cell on it with the timer's
+``replace_cell``, keeps the swap with the best gain at that endpoint that
+does not lower hold at FF, and goes on to the next path. The margin is
+10 ps because this session reads the path 2 to 3 ps more optimistically
+than the final report and the sign-off do (+1.6 ps here, -1.5 ps and
+-1.1 ps there). The stage stops if any cell moved (FLW-0974) or any net
+that had wires lost them (FLW-0975); a probe copy that takes the wires off
+one net before the check stops with FLW-0975, as it should. The first
+try stopped in an assertion of the timer: a path found before a new
+search had been freed by it, so the stage now reads the path's pins first.
+
+It ran on the sixth round's closed database before the swaps (kept from
+the last session; flow variant ``close7``), after the final report had
+extracted it again (setup -1.5 ps at SS, as before). It swapped 8
+``AND3x1`` cells from R to SL, one on each of the skid register paths
+behind ``fft_ready``, each worth about 30 ps at its endpoint, and the final
+report on the new extraction read::
+
+    final: slow setup WNS 7.1 ps, TNS 0.0 ps, hold WNS 18.2 ps
+    final: fast setup WNS 168.3 ps, TNS 0.0 ps, hold WNS 8.8 ps
+
+with no pin over the slew limit. This database, copied to ``base``, is
+the one that the sign-off and the ECO below read.
 
 Where this leaves the top
 -------------------------
