@@ -73,7 +73,10 @@ the test or run that covers the fault and whether it has run.
        5 rounds and routed in detail with no violation, after eight passes
        at the corner drain stage. runs/top-17 keeps that route; its
        closing round routed 50 nets again with no violation, and that of
-       runs/top-18, the top of record, 51 with no violation.
+       runs/top-18 51 with no violation. runs/top-19, the top of record,
+       rebuilt from committed files, repeated top-16's flow up to the
+       route and routed in detail with no violation; its sixth closing
+       round routed 118 nets again with no violation.
    * - DR-5
      - With equal rows and an 8 um channel the notch was 24.3% of the
        bounding box.
@@ -164,13 +167,17 @@ the test or run that covers the fault and whether it has run.
        1.908% sum to 2.320% on VDD. On runs/tile-10 and runs/top-14 it
        failed: 0.412% and 3.899% sum to 4.311% on VDD. On runs/top-16 it
        passes with 1.79% on VDD and 2.34% on VSS, and on runs/top-17
-       and runs/top-18 with the same figures. At 1.15 GHz, on
+       and runs/top-18 with the same figures, and on runs/top-19, the top
+       of record, with VDD 0.412% + 1.381% = 1.793% and VSS 0.355% +
+       1.980% = 2.335%. At 1.15 GHz, on
        eco-tile-02 and runs/eco-top-01, VDD passed (1.86%) and the top's
        VSS share missed, 2.066% against 2.0% (sum 2.428%), at the east
        end of one VSS rail in the repeater island between the northern
        tiles, where two clock repeaters stood. runs/eco-top-02 moves
        those two repeaters to decap-only rows at the island's west end
        and passes: VDD 0.42% + 1.10% = 1.52%, VSS 0.36% + 1.51% = 1.87%.
+       runs/eco-top-03, the same moves on top-19, passes with VDD 0.42% +
+       1.09% = 1.51% and VSS 0.36% + 1.51% = 1.87%.
        The grid itself was not widened.
    * - R2-2
      - ``rst_n`` low for one ``clk`` cycle at an edge without an

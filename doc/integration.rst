@@ -98,10 +98,11 @@ first row above tiles 6 and 7, whose VDD rail the grid's straps did not
 reach. runs/top-16, whose straps reach that rail,
 drops 1.38% on VDD and 1.98% on VSS (460.4 mW), both worst in the
 repeater island between the northern tiles, so the sum stays within 2.5%
-on each rail; runs/top-18, the top of record, drops the same. At the
-1.15 GHz power the ECO revision's top (runs/eco-top-02) drops 1.10% on
-VDD and 1.51% on VSS, after its ECO moved two clock repeaters off the end
-of the island's most loaded VSS rail (runs/eco-top-01 read 2.07% there).
+on each rail; runs/top-18 dropped the same, and runs/top-19, the top of
+record, drops 1.38% on VDD and 1.98% on VSS. At the 1.15 GHz power the
+ECO revision's top drops 1.09% on VDD and 1.51% on VSS (runs/eco-top-03), after its ECO moved two clock
+repeaters off the end of the island's most loaded VSS rail (runs/eco-top-01
+read 2.07% there; runs/eco-top-02 1.51%).
 
 The library corners are those of the ASAP7 standard cells.
 
@@ -163,13 +164,13 @@ own insertion delay. The top balances each tile's clock pin to the top's
 registers with a buffer and a delay chain, and the tile's registers are
 balanced to the tile's clock pin.
 
-In runs/top-18, the top of record, the mean latency of ``clk`` over all
-7,654 registers of the top is 491.5 ps at the slow corner and 320.7 ps at
-the fast corner. The ``clk`` port registers range from 459.7 to 504.1 ps
+In runs/top-19, the top of record, the mean latency of ``clk`` over all
+7,654 registers of the top is 491.0 ps at the slow corner and 320.1 ps at
+the fast corner. The ``clk`` port registers range from 459.8 to 502.3 ps
 at the slow corner, within the specification's port skew at every
 corner, and the ``aclk`` port registers from 525.1 to 531.7 ps. The eight
-tile clock pins lie within 38.3 ps of each other at the slow corner and
-29.3 ps at the fast corner (runs/top-18-clock.txt). The latency and skew of the released database are given in the
+tile clock pins lie within 38.2 ps of each other at the slow corner and
+29.3 ps at the fast corner (runs/top-19-checks.txt). The latency and skew of the released database are given in the
 README's targets table.
 
 Port budgets
@@ -270,15 +271,16 @@ in any chain, and after a shift you must reset the block, which clears
 them again. The chain lengths of the released database come from
 ``make scan-shift-top``, which shifts a pattern through every chain.
 
-In the released databases, top-18 and eco-top-02, each ``scan_out`` port
-shows the last flop of its chain in every mode, and several of the chains
-end on registers without reset, so outside mode ``shift`` the ports are
-unknown after reset until those registers are first loaded. The flow now
+Several of the chains end on registers without reset. The flow therefore
 gates each top ``scan_out`` port with ``test_mode`` in the closing round
 (``flow/cmu/scan_out_gate.tcl``), which makes the ports 0 while
-``test_mode`` is 0, as in the RTL; the gates take ``test_mode`` through
-buffers of their own along the south edge, and each port stays behind a
-buffer. No database with the gates has been signed off yet (runs/top-19).
+``test_mode`` is 0, as in the RTL, and shows the chain in mode ``shift``;
+the gates take ``test_mode`` through buffers of their own along the south
+edge, and each port stays behind a buffer. The released databases, top-19
+and eco-top-03, carry the gates. In the earlier top-18 and eco-top-02,
+without them, each ``scan_out`` port showed the last flop of its chain in
+every mode and was unknown after reset, outside mode ``shift``, until
+those registers were first loaded.
 
 Typical-only macro view
 -----------------------
@@ -400,9 +402,10 @@ or with the failing tool's error. ``SHA256SUMS`` is written last, so a
 revision folder without it is incomplete. The ECO revision fails in the
 same way when its databases or ``eco/`` are missing, so ``make handoff``
 fails until the ECO has been run on both levels. Both revisions were
-last written from the databases of record: the base revision from tile-10
-and top-18, the ECO revision from eco-tile-02 and eco-top-02, each
-ending with its ``SHA256SUMS``.
+last written from the databases of record: the base revision from
+tile-11 and top-19, the ECO revision from eco-tile-03 and eco-top-03,
+each ending with its ``SHA256SUMS`` (22 minutes for both, with
+``TILE_CORES=4 TOP_CORES=4``).
 
 Checking the integration
 ------------------------
@@ -437,9 +440,10 @@ In runs/top-14 the tile's view was optimistic at the tile inputs by
 corner, against the flat netlists (runs/top-13: 20.9 ps and 0.8 ps;
 runs/top-10: 21.7 ps and 2.0 ps), and in runs/top-18 by 21.2 ps of
 setup at the slow corner and 11.1 ps of hold at the fast corner
-(runs/top-18-flat.txt). Leave that much margin at the tile boundary when
-you time the top on the tile's views. top-18 meets both flat: setup
-+13.2 ps at SS and hold +6.2 ps at FF.
+(runs/top-18-flat.txt), and in runs/top-19 by 21.3 ps and 11.1 ps
+(runs/top-19-flat.txt). Leave that much margin at the tile boundary when
+you time the top on the tile's views. top-19 meets both flat: setup
++7.4 ps at SS and hold +6.2 ps at FF.
 
 ``make clock-report-top`` reports the latency of each clock at the
 top's port registers and at every register, and the arrival of ``clk``
@@ -449,14 +453,6 @@ every chain of the routed top.
 What was not checked
 --------------------
 
-* The four-state reset run on the routed netlists of both released
-  revisions sees ``scan_out`` unknown for about 114 cycles after reset,
-  outside mode ``shift`` (``signoff/pending``, ``fourstate_netlist``).
-  Don't compare ``scan_out`` before the first shift. The gates that the
-  flow now puts at the ports (Scan, above) remove this: on top-19's routed
-  netlist with the gates all three runs passed, but that top's sign-off
-  run failed the port buffers, and the top rebuilt with a buffer behind
-  each gate has not been signed off (runs/top-19).
 * Timing through the bank macros rests on the typical-only view (above).
 * The extraction has one set of rules, so no RC corner is analysed
   beyond it.

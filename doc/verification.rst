@@ -426,9 +426,9 @@ so the RTL runs cannot show this.
        ``u_counters``
      - The end of the internal reset
 
-The netlist check therefore fails on top-18 and on eco-top-02, the
-databases signed off so far. The 1.15 GHz netlists gave the same result
-(runs/eco-top-02).
+The netlist check therefore failed on top-18 and on eco-top-02, the
+databases signed off before the gates below, and on their 1.15 GHz
+netlists alike (runs/eco-top-02).
 
 The flow now keeps the RTL's value at the ports instead: step 0 of the
 top's closing round (``flow/cmu/scan_out_gate.tcl``) puts an AND2 in front
@@ -440,17 +440,14 @@ placement, tree and route stay those that the closing round was tuned on.
 A probe on the rebuilt top's placed database (``3_place.odb``, the same
 database before and after) showed the effect first: with the six gates,
 all three runs passed; without them, the same netlist failed on
-``scan_out`` as top-18's did (runs/top-19). On top-19's routed netlist
-from its fifth closing round, the first with the gates to reach a routed
-database, ``make fourstate-netlist`` passed all three runs with
-``scan_out`` known at every sample (runs/top-19-checks.txt). That top's
-sign-off run failed one item, the port buffers: its gates drove the
-ports. The gate now stands ahead of each port's buffer, or drives the port
-through a new one, and a sixth round on the same route built that top
-(runs/top-19); it has not been signed off. The check of record stays the
-run on the routed netlists of the signed-off revisions, and
-``signoff/pending`` keeps ``fourstate_netlist`` until it passes there on
-both revisions.
+``scan_out`` as top-18's did (runs/top-19). On top-19's fifth closing
+round the gates drove the ports and its sign-off run failed the port
+buffers; the gate now stands ahead of each port's buffer, or drives the
+port through a new one. On the routed netlists of top-19, the top of
+record, and of its ECO eco-top-03, both signed off, ``make
+fourstate-netlist`` passed all three runs with every output, ``scan_out``
+among them, known at every sample (runs/top-19-checks.txt,
+runs/eco-top-03-checks.txt).
 
 With the reset of ``axil_bvalid`` cut in a scratch copy of the top
 netlist (the reset input of the gate ahead of its flop tied to 1), both

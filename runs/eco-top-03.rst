@@ -58,7 +58,48 @@ report::
 Sign-off
 --------
 
-SIGNOFF_ECO_TEXT
+The whole run ``signoff run -j 4 --record signoff/cmu_eco.toml``
+(``runs/eco-top-03-signoff.txt``), with the ``[frozen]`` table's two
+excepted repeaters of eco-top-02 (``frozen.except allows 2 changes``)::
+
+    PASS  frozen       7 of 7 items passed, 222 s
+    PASS  slack        30 of 30 items passed, 769 s
+    PASS  drc          3 of 3 items passed, 8976 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cmu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - eco-top-02
+     - eco-top-03
+   * - ``slack``
+     - setup +11.3 ps at SS, hold +10.0 ps at FF
+     - setup +12.0 ps at SS (``u_bspline/u_axis_a/s5_cube_high[7]`` to
+       ``s6_weight3[6]``), hold +8.5 ps at FF (``u_bspline/side[0][306]``
+       to ``word_mask[7]``)
+   * - ``clocks``
+     - port skew 31.9 ps at SS; clock slew 31.3 ps
+     - port skew 30.9 ps at SS against 43.5 ps; clock slew 31.3 ps
+   * - ``electrical``
+     - worst slew 0.280 ns at SS
+     - worst slew 0.282 ns at SS
+   * - ``ir``
+     - VDD 1.10%, VSS 1.51%
+     - VDD 1.09%, VSS 1.51%, both at ``clkbuf_5_9_0_clk_regs``
+   * - ``frozen``
+     - pass, two repeaters excepted
+     - pass, the same two excepted, ``clock_tree`` 0 changes
+   * - ``lvs``
+     - 0 opens of 58,585 nets
+     - 0 opens of 58,624 nets
+
+``power`` reads 472.0 mW at TT on the workload at 869.6 ps. The run wrote
+the ECO top's rows to ``runs/signoff.csv``. No second run without
+``--record`` was made for this revision, so its ``record`` check has not
+compared the figures against those rows.
 
 Own checks on the ECO databases
 -------------------------------
@@ -69,10 +110,12 @@ Own checks on the ECO databases
    * - Check
      - Result
    * - ``scripts/ir_budget.py`` (eco-tile-03 and eco-top-03)
-     - IR_ECO_TEXT
+     - PASS: VDD 0.420% + 1.093% = 1.513%; VSS 0.362% + 1.510% = 1.872%
    * - ``make flat-timing`` with the ECO revision's sign-off outputs, views
        and SDC (``runs/eco-top-03-flat.txt``)
-     - FLAT_ECO_TEXT
+     - PASS at both corners: flat setup +12.0 ps at SS, +49.8 ps into the
+       tiles; hold +8.5 ps at FF. The tile's view reads the tile inputs
+       21.2 ps better for setup at SS and 11.7 ps better for hold at FF
    * - ``make scan-shift-top`` on the ECO databases
        (``runs/eco-top-03-checks.txt``)
      - PASS, the tile's 4 chains and the top's 6

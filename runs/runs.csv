@@ -57,3 +57,4 @@ top-19,cmu,6_final (closing round 5),-0.3,-0.3,8.8,0,0,180133,61302
 top-19,cmu,6_final (closing round 6),-1.5,-1.7,8.8,0,0,180133,61304
 top-19,cmu,6_final (closing round 6 and close_swap at ddf1baa; ten nets open),13.7,0.0,8.8,0,0,180133,61304
 top-19,cmu,6_final (closing round 6 and close_swap at ca66ab5),7.1,0.0,8.8,0,0,180133,61304
+eco-top-03,cmu,eco 6_final,12.0,0.0,8.5,0,0,180133,61329

@@ -21,18 +21,18 @@ cmu_eco,bench_cycles,12533
 cmu_eco,bench_sorted_atoms_per_kcycle,90
 cmu_eco,bench_window_end_ns,7385
 cmu_eco,bench_window_start_ns,86
-cmu_eco,cell_area_um2,7498.6
+cmu_eco,cell_area_um2,7502.08
 cmu_eco,core_area_um2,180133
 cmu_eco,die_area_um2,181192
 cmu_eco,excepted_endpoints,0
 cmu_eco,exceptions,2
-cmu_eco,hold_slack_ns,0.009951
+cmu_eco,hold_slack_ns,0.008518
 cmu_eco,period_ns,0.8696
-cmu_eco,power_mw,472.036
-cmu_eco,setup_slack_ns,0.011305
+cmu_eco,power_mw,472.005
+cmu_eco,setup_slack_ns,0.011991
 cmu_eco,synth_cells,42927
-cmu_eco,timed_endpoints,33576
-cmu_eco,wire_length_um,407378
+cmu_eco,timed_endpoints,33570
+cmu_eco,wire_length_um,407771
 cmu_tile,bench_atoms_per_kcycle,373
 cmu_tile,bench_cycles,12533
 cmu_tile,bench_sorted_atoms_per_kcycle,90

@@ -409,12 +409,63 @@ report on the new extraction read::
 with no pin over the slew limit. This database, copied to ``base``, is
 the one that the sign-off and the ECO below read.
 
-Where this leaves the top
--------------------------
+Sign-off
+--------
 
-The top of record stays top-18, and ``fourstate_netlist`` stays in
-``signoff/pending``. The sixth round's swapped database is the candidate:
-its sign-off run (about two hours, most of it the DRC), then the ECO on
-it, the ECO's sign-off run and the checks of both revisions come next. The
-clock buffer that the round moves changes the tree of record, so the flat
-timing and the clock report must be read again on it.
+The whole run on that database, ``signoff run -j 4 --record
+signoff/cmu.toml`` (``runs/top-19-signoff.txt``), passed::
+
+    PASS  slack        30 of 30 items passed, 1236 s
+    PASS  electrical   13 of 13 items passed, 1235 s
+    PASS  lvs          7 of 7 items passed, 995 s
+    PASS  routing      6 of 6 items passed, 1118 s
+    PASS  parasitics   3 of 3 items passed, 1235 s
+    PASS  drc          3 of 3 items passed, 8689 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cmu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-18
+     - top-19
+   * - setup at SS (func)
+     - +13.2 ps
+     - +7.4 ps, ``fft_ready`` to ``u_output_fifo/skid_data[19]``
+   * - hold at FF
+     - +7.7 ps
+     - +8.8 ps, ``u_bspline/side[0][306]`` to ``word_mask[7]``
+   * - port skew, clk at SS
+     - 31.2 ps
+     - 30.6 ps (at most 45.5 ps)
+   * - worst data slew at SS; clock slew
+     - 0.280 ns; 31.3 ps
+     - 0.280 ns; 31.3 ps
+   * - IR drop, VDD and VSS
+     - 1.38%, 1.98%
+     - 1.38%, 1.98%, both at ``wire10901``
+   * - power at TT on the workload
+     - 460.4 mW
+     - 460.3 mW
+   * - ``port_buffers``
+     - pass (no gates)
+     - pass: each ``scan_out`` gate stands behind a port buffer
+
+``make flat-timing`` on the sign-off outputs of top-19 and tile-11
+(``runs/top-19-flat.txt``) passed at both corners: setup +7.4 ps at SS and
+hold +6.2 ps at FF flat; the tile's view reads the tile inputs 21.3 ps
+better for setup at SS and 11.1 ps better for hold at FF.
+``scripts/ir_budget.py`` on the sign-off reports of tile-11 and top-19
+passed: VDD 0.412% + 1.381% = 1.793%, VSS 0.355% + 1.980% = 2.335%. The
+own checks on the same database and netlist all passed
+(``runs/top-19-checks.txt``): the four-state reset runs, with
+``scan_out`` known at every sample; scan shift through the tile's 4 and
+the top's 6 chains; the floorplan; 2.2% SLVT of 58,213 cells; the clock
+report (tile pins within 38.2 ps at SS and 29.3 ps at FF, clk port
+registers 459.8 to 502.3 ps at SS); the ECO move list. 129 setup
+endpoints lie within 40 ps of zero at SS, against 2,910 cells for 5%.
+
+top-19 is the top of record. Its ECO is eco-top-03.
+

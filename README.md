@@ -10,45 +10,34 @@ the northeast quarter of its bounding box.
 
 ![The routed tile (tile-09), macros in red and cells in blue, drawn without the power grid](runs/tile-09-tile.png)
 
-![The routed top (top-18), drawn the same way, with each tile from its own GDS](runs/top-18-top.png)
+![The routed top (top-19), drawn the same way, with each tile from its own GDS](runs/top-19-top.png)
 
 The RTL is frozen at commit `c8f92bf` (specification, RTL changes and the
 freeze). Both revisions are signed off at both levels, each database in a
 run of its own:
 
-- 1.10 GHz: the tile (tile-10) gives SIGNOFF PASS in both modes, and the
-  top of record, top-18, gives SIGNOFF PASS in both modes (runs/top-18).
-  top-18 is top-16's route taken through the flow's closing round on the
-  routed database (`flow/cmu/close.tcl`, flow at commit `3a9ce19`), which
-  swapped 21 cells to another threshold voltage, added 25 cells, routed
-  51 nets again and laid the one long net of a failing path,
-  `scan_in[1]`'s climb beside tile 0, on M7 and M6.
-- 1.15 GHz: the tile's ECO (eco-tile-02) passes with nothing to repair,
-  and the top's ECO on top-18 (eco-top-02, ECO stage at commit `d956a93`)
-  gives SIGNOFF PASS in both modes with `frozen` among the passed checks,
-  touching 60 of 61,264 instances (0.10%). Two of those are clock
-  repeaters that it moved off the end of an IR-limited rail, which the
-  sign-off configuration's `[frozen]` table lists under `except`, with its
-  reason (runs/eco-top-02).
+- 1.10 GHz: the tile (tile-10, rebuilt as tile-11, whose views and GDS
+  top-19 uses) gives SIGNOFF PASS in both modes, and the top of record,
+  top-19, gives SIGNOFF PASS in both modes
+  (runs/top-19). top-19 is the top rebuilt from synthesis with a
+  `test_mode` gate at each `scan_out` port, taken through the flow's
+  closing round on the routed database (`flow/cmu/close.tcl`) and the
+  swap stage on the final extraction (`flow/cmu/close_swap.tcl`, commit
+  `ca66ab5`), which swapped 8 cells to another threshold voltage.
+- 1.15 GHz: the tile's ECO (eco-tile-02, rebuilt as eco-tile-03) passes
+  with nothing to repair, and the top's ECO on top-19 (eco-top-03) gives
+  SIGNOFF PASS in both modes with `frozen` among the passed checks,
+  touching 69 of 61,304 instances (0.11%). Two of them are the clock
+  repeaters that eco-top-02 moved off the end of an IR-limited rail,
+  which the sign-off configuration's `[frozen]` table lists under
+  `except`, with its reason (runs/eco-top-03, runs/eco-top-02).
 
-Open are the four-state reset run on the routed netlists of both
-revisions, which sees `scan_out` unknown for about 114 cycles after reset
-because five of six chains end on registers without reset
-(`signoff/pending`), and the release run. The flow now gates each top
-`scan_out` port with `test_mode` in the closing round
-(`flow/cmu/scan_out_gate.tcl`). top-19, the rebuild that carries the
-gates, took six closing rounds on its routed database (runs/top-19). The
-fifth gave a routed top on which the four-state runs pass, as do scan
-shift, the floorplan, SLVT and clock checks (runs/top-19-checks.txt), but
-its sign-off run failed the port-buffer item, because the gates drove the
-ports. The sixth puts each gate ahead of the port's buffer, and a new
-last stage of `make final-top` (`flow/cmu/close_swap.tcl`) swaps
-threshold voltages on the final extraction where setup is within 5 ps.
-On that top the four-state runs pass and a probe sign-off run of the
-electrical and slack checks passes, but it has had no whole sign-off run
-and no ECO yet. So top-18 stays the top of record. `make signoff
-RELEASE=1` from a clean checkout, which rebuilds both levels of both
-revisions in one run, has not been run.
+With the gates, the four-state reset run on the routed netlists of both
+revisions passes, so `signoff/pending` holds no row. Open is the release
+run. eco-top-03 has had no second sign-off run without `--record`, so its
+`record` check has not compared its figures with `runs/signoff.csv`.
+top-18, the top of record before top-19, and its ECO eco-top-02 stay in
+runs/ with their sign-off runs.
 
 The tile was rebuilt from committed files on a new machine (tile-11) and
 gave tile-10's figures and sign-off figures to the last digit, as did its
@@ -57,35 +46,36 @@ ECO (eco-tile-03) those of eco-tile-02 (runs/tile-11).
 ## Targets and results
 
 Each figure names the run that made it and the commit of the flow that
-built that run's database. The 1.10 GHz revision is tile-10 and top-18;
-the 1.15 GHz revision is their ECO, eco-tile-02 and eco-top-02. A
+built that run's database. The 1.10 GHz revision is tile-10 (tile-11)
+and top-19; the 1.15 GHz revision is their ECO, eco-tile-02 (eco-tile-03)
+and eco-top-03. A
 revision's sign-off runs are the ones with `--record`, whose rows stand in
 `runs/signoff.csv`.
 
 | Target | Specification | 1.10 GHz revision | 1.15 GHz revision (ECO) | Runs and commits |
 |---|---|---|---|---|
 | Core clock, tile, routed | 909 ps; 869.6 ps in the ECO | setup +68.8 ps at SS, hold +10.4 ps at FF | setup +29.4 ps, hold +10.4 ps (nothing repaired) | runs/tile-10 (`c0036bd`), runs/eco-tile-02 (`825b5b5`) |
-| Core clock, top, routed, both modes | 909 ps; 869.6 ps in the ECO | setup +13.2 ps at SS, hold +7.7 ps at FF (top-17: +6.8 ps; top-16: -10.5 ps) | setup +11.3 ps at SS, hold +10.0 ps at FF (eco-top-01: -13.1 ps) | runs/top-18 (`3a9ce19`), runs/eco-top-02 (`d956a93`) |
+| Core clock, top, routed, both modes | 909 ps; 869.6 ps in the ECO | setup +7.4 ps at SS, hold +8.8 ps at FF (top-18: +13.2 ps, +7.7 ps) | setup +12.0 ps at SS, hold +8.5 ps at FF (eco-top-02: +11.3 ps, +10.0 ps) | runs/top-19 (`ca66ab5`), runs/eco-top-03 (`ca66ab5`) |
 | Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record and goals among them; rebuilt as tile-11, 28 passed with `--record`, figures unchanged | SIGNOFF PASS, 30 checks, frozen among them; rebuilt as eco-tile-03, 29 passed with `--record`, figures unchanged | runs/tile-10-signoff.txt, runs/eco-tile-02-signoff.txt, runs/tile-11-signoff.txt, runs/eco-tile-03-signoff.txt |
-| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record`; a second run without it, 30 passed, record and goals among them | SIGNOFF PASS, 30 passed with `--record`, frozen among them; a second run without it, 31 passed, record and goals among them | runs/top-18-signoff.txt and -confirm.txt, runs/eco-top-02-signoff.txt and -confirm.txt |
-| Instances touched by the ECO | at most 5% at each level | | tile 0 of 37,251 (0.00%); top 60 of 61,264 (0.10%): 26 added, 32 swapped or resized, 2 moved | runs/eco-tile-02, runs/eco-top-02, `scripts/eco_share.py` |
-| Port skew at the top | at most 5% of the period (45.5 ps; 43.5 ps) | 31.2 ps at SS | 31.9 ps at SS | sign-off `clocks` |
-| Slew | at most 0.32 ns data, 60 ps clock | 0.280 ns; clock 31.3 ps | 0.280 ns; clock 31.3 ps | sign-off `electrical`, `clocks` |
-| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% on each rail | VDD 0.41% + 1.38% = 1.79%, VSS 0.36% + 1.98% = 2.34% | VDD 0.42% + 1.10% = 1.52%, VSS 0.36% + 1.51% = 1.87% (eco-top-01: VSS top 2.07%) | `scripts/ir_budget.py` on the sign-off reports |
-| Power on the workload, TT | (estimate 332 mW) | 460.4 mW | 472.0 mW | sign-off `power` |
+| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record`, goals among them; a second run without it, for `record`, was still running when this table was written | SIGNOFF PASS, 30 passed with `--record`, frozen and goals among them; no second run without it, so `record` has not compared this revision's rows | runs/top-19-signoff.txt, runs/eco-top-03-signoff.txt |
+| Instances touched by the ECO | at most 5% at each level | | tile 0 of 37,251 (0.00%); top 69 of 61,304 (0.11%): 25 added, 42 swapped, 2 moved | runs/eco-tile-02, runs/eco-top-03, `scripts/eco_share.py` |
+| Port skew at the top | at most 5% of the period (45.5 ps; 43.5 ps) | 30.6 ps at SS | 30.9 ps at SS | sign-off `clocks` |
+| Slew | at most 0.32 ns data, 60 ps clock | 0.280 ns; clock 31.3 ps | 0.282 ns; clock 31.3 ps | sign-off `electrical`, `clocks` |
+| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% on each rail | VDD 0.41% + 1.38% = 1.79%, VSS 0.36% + 1.98% = 2.34% | VDD 0.42% + 1.09% = 1.51%, VSS 0.36% + 1.51% = 1.87% (eco-top-01: VSS top 2.07%) | `scripts/ir_budget.py` on the sign-off reports |
+| Power on the workload, TT | (estimate 332 mW) | 460.3 mW | 472.0 mW | sign-off `power` |
 | SLVT share | at most 32% of cells at each level | tile 0.2%, top 2.2% | tile 0.2%, top 2.3% | `make slvt-tile`, `make slvt-top`, `make eco-slvt-top` |
-| Flat timing | met at SS and FF | setup +13.2 ps at SS, hold +6.2 ps at FF (top-17: setup -14.5 ps into tile 0) | setup +11.3 ps at SS, hold +10.0 ps at FF | runs/top-18-flat.txt, runs/eco-top-02-flat.txt |
-| Scan shift | every chain shifts | tile 4 chains, top 6 chains | top 6 chains on the ECO netlists | `make scan-shift-top`, runs/top-18, runs/eco-top-02 |
-| Four-state reset | no unknown control output after reset | RTL: none, in three reset runs. Routed netlists (top-18): every output known but `scan_out`, whose chains end on registers without reset (five of six chains); fails, pending `fourstate_netlist`. Placed top-19 with the closing round's `scan_out` gates (probe): all three runs pass; without them, fail. Routed top-19 (fifth closing round, not signed off: port buffers) with the gates: all three runs pass | as the 1.10 GHz revision; fails | `make fourstate`, `make fourstate-netlist`, runs/top-19-fourstate-probe.txt, runs/top-19-checks.txt |
-| Clock report | latency and skew at ports and tile pins | tile pins within 38.3 ps at SS; clk port registers 459.7 to 504.1 ps at SS | tile pins within 38.2 ps at SS; clk port registers 459.8 to 503.7 ps at SS | runs/top-18-clock.txt, runs/eco-top-02-clock.txt |
-| Load of the ECO | setup endpoints within 40 ps of zero at SS | 129 at the top (2,908 cells is 5%) | | `make near-critical-top`, runs/top-18 |
+| Flat timing | met at SS and FF | setup +7.4 ps at SS, hold +6.2 ps at FF | setup +12.0 ps at SS, hold +8.5 ps at FF | runs/top-19-flat.txt, runs/eco-top-03-flat.txt |
+| Scan shift | every chain shifts | tile 4 chains, top 6 chains | top 6 chains on the ECO netlists | `make scan-shift-top`, runs/top-19-checks.txt, runs/eco-top-03-checks.txt |
+| Four-state reset | no unknown control output after reset | RTL: none, in three reset runs. Routed netlists of tile-11 and top-19, with the `scan_out` gates: none, in three reset runs (top-18 without the gates: `scan_out` unknown) | ECO netlists: none, in three reset runs (eco-top-02: `scan_out` unknown) | `make fourstate`, `make fourstate-netlist`, runs/top-19-checks.txt, runs/eco-top-03-checks.txt |
+| Clock report | latency and skew at ports and tile pins | tile pins within 38.2 ps at SS; clk port registers 459.8 to 502.3 ps at SS | tile pins within 38.2 ps at SS; clk port registers 459.8 to 502.7 ps at SS | runs/top-19-checks.txt, runs/eco-top-03-clock.txt |
+| Load of the ECO | setup endpoints within 40 ps of zero at SS | 129 at the top (2,910 cells is 5%) | | `make near-critical-top`, runs/top-19-checks.txt |
 | A stage at 869 ps, routed tile (DR-11) | met | +49.8 ps (+89.8 ps at 909 ps) | | runs/tile-09 |
 | Core clock, tile, placed at SS | WNS no worse than -45 ps | +81.9 ps (+41.9 ps at 869 ps) | | runs/tile-05 |
 | Core clock, top, placed at SS | WNS no worse than -45 ps | -43.1 ps on the frozen RTL (top-13: -27.9 ps) | | runs/top-14 |
 | Top global route (DR-4) | no overflow in the channel and strip | 0 on every layer after 5 extra rounds, without the slot's region adjustments (top-14: 11) | | runs/top-16 |
 | Sustained import rate | 350 atoms per 1,000 cycles | 373 at 5 lanes | 373 at the raised clock | bench run `workload` |
 | Tile size | about 27,000 cells | 35,408 cells routed, 31,781 synthesized, at 5 lanes | unchanged | runs/tile-09 |
-| Top size | about 16,000 cells | 42,927 synthesized from the frozen RTL; 61,264 cells routed without fill: top-16's 61,239, of them 17,338 repair buffers, most for hold, and the closing round's 25 | 61,290 | runs/top-16, runs/top-18, runs/eco-top-02 |
+| Top size | about 16,000 cells | 42,927 synthesized from the frozen RTL; 61,304 cells routed without fill | 61,329 | runs/top-19, runs/eco-top-03 |
 | Tile utilization | 52% | 55.0% routed | | runs/tile-08 |
 | Channel and strip width | at most 10 um | 9.984 um | unchanged | runs/top-10 |
 | Testbench | every run passes | 9 of 9 | 9 of 9 | sign-off `bench` |
@@ -134,10 +124,12 @@ rebuilds the tile (59 minutes for tile-11) and the top from synthesis
 the global route's hold repair took 87 minutes and the detailed route 157)
 before the closing round, the ECO and the sign-off runs, more than a
 working session. The databases of record
-were each built and signed off in runs of their own from committed files.
+were each built and signed off in runs of their own from committed files;
+top-19 in steps, its route kept from an earlier session, its closing round
+at commit `200f571` and its swap stage at `ca66ab5` (runs/top-19).
 The repair on the routed top of `flow/cmu/route_repair.tcl` is not a
 flow step (top-15); the closing round of `flow/cmu/close.tcl` is, and
-top-18 is the top of record.
+top-19 is the top of record.
 
 ## Documents
 
