@@ -9,8 +9,12 @@ ports, formats and registers are in the interface specification
 the specification (Jekabpils-CMU specification). This guide gives what
 the block needs from the chip around it and what the hand-off contains.
 
-The design is not signed off yet. The README's targets table gives the
-state of every target and the run that measured it.
+Both revisions are signed off at both levels, each database in a run of
+its own: at 1.10 GHz the tile (tile-10, rebuilt as tile-11) and the top
+top-19, at 1.15 GHz their ECO, eco-tile-03 and eco-top-03. The release
+run, which would rebuild and sign off all four from one clean checkout,
+has not been made. The README's targets table gives the state of every
+target and the run that measured it.
 
 Outline and pins
 ----------------

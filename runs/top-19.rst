@@ -467,5 +467,14 @@ report (tile pins within 38.2 ps at SS and 29.3 ps at FF, clk port
 registers 459.8 to 502.3 ps at SS); the ECO move list. 129 setup
 endpoints lie within 40 ps of zero at SS, against 2,910 cells for 5%.
 
+A second whole run without ``--record`` (``signoff run -j 8 --out
+build/signoff/cmu-confirm signoff/cmu.toml``,
+``runs/top-19-signoff-confirm.txt``) compared the figures with the rows
+just written::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cmu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 top-19 is the top of record. Its ECO is eco-top-03.
 
