@@ -111,9 +111,9 @@ which the project needs but does not contain.
 | `python3 model/gen_cases.py` | Regenerates the test vectors |
 | `signoff run signoff/cmu.toml --only bench` | The testbench on the RTL |
 
-Build results go to `build/`, which is never committed. Every miss of a
-sign-off run or of the project's own checks stands in `signoff/pending`
-with its figure. None of its rows is a fault of the command itself.
+Build results go to `build/`, which is never committed. A miss of a
+sign-off run or of the project's own checks on a database of record
+stands in `signoff/pending` with its figure; the file holds no row now.
 
 `make signoff` over both revisions has not been run, nor the release
 run. It now runs the steps that need none of each other's outputs side by
