@@ -97,9 +97,13 @@ excepted repeaters of eco-top-02 (``frozen.except allows 2 changes``)::
      - 0 opens of 58,624 nets
 
 ``power`` reads 472.0 mW at TT on the workload at 869.6 ps. The run wrote
-the ECO top's rows to ``runs/signoff.csv``. No second run without
-``--record`` was made for this revision, so its ``record`` check has not
-compared the figures against those rows.
+the ECO top's rows to ``runs/signoff.csv``. A second whole run without
+``--record`` (``signoff run -j 12 --out build/signoff/cmu_eco-confirm
+signoff/cmu_eco.toml``, ``runs/eco-top-03-signoff-confirm.txt``)::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cmu_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Own checks on the ECO databases
 -------------------------------

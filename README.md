@@ -34,9 +34,7 @@ run of its own:
 
 With the gates, the four-state reset run on the routed netlists of both
 revisions passes, so `signoff/pending` holds no row. Open is the release
-run. eco-top-03 has had no second sign-off run without `--record`, so its
-`record` check has not compared its figures with `runs/signoff.csv`.
-top-18, the top of record before top-19, and its ECO eco-top-02 stay in
+run. top-18, the top of record before top-19, and its ECO eco-top-02 stay in
 runs/ with their sign-off runs.
 
 The tile was rebuilt from committed files on a new machine (tile-11) and
@@ -57,7 +55,7 @@ revision's sign-off runs are the ones with `--record`, whose rows stand in
 | Core clock, tile, routed | 909 ps; 869.6 ps in the ECO | setup +68.8 ps at SS, hold +10.4 ps at FF | setup +29.4 ps, hold +10.4 ps (nothing repaired) | runs/tile-10 (`c0036bd`), runs/eco-tile-02 (`825b5b5`) |
 | Core clock, top, routed, both modes | 909 ps; 869.6 ps in the ECO | setup +7.4 ps at SS, hold +8.8 ps at FF (top-18: +13.2 ps, +7.7 ps) | setup +12.0 ps at SS, hold +8.5 ps at FF (eco-top-02: +11.3 ps, +10.0 ps) | runs/top-19 (`ca66ab5`), runs/eco-top-03 (`ca66ab5`) |
 | Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record and goals among them; rebuilt as tile-11, 28 passed with `--record`, figures unchanged | SIGNOFF PASS, 30 checks, frozen among them; rebuilt as eco-tile-03, 29 passed with `--record`, figures unchanged | runs/tile-10-signoff.txt, runs/eco-tile-02-signoff.txt, runs/tile-11-signoff.txt, runs/eco-tile-03-signoff.txt |
-| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record`, goals among them; a second run without it, 30 passed, record and goals among them | SIGNOFF PASS, 30 passed with `--record`, frozen and goals among them; no second run without it, so `record` has not compared this revision's rows | runs/top-19-signoff.txt and -confirm.txt, runs/eco-top-03-signoff.txt |
+| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record`, goals among them; a second run without it, 30 passed, record and goals among them | SIGNOFF PASS, 30 passed with `--record`, frozen and goals among them; a second run without it, 31 passed, record and goals among them | runs/top-19-signoff.txt and -confirm.txt, runs/eco-top-03-signoff.txt and -confirm.txt |
 | Instances touched by the ECO | at most 5% at each level | | tile 0 of 37,251 (0.00%); top 69 of 61,304 (0.11%): 25 added, 42 swapped, 2 moved | runs/eco-tile-02, runs/eco-top-03, `scripts/eco_share.py` |
 | Port skew at the top | at most 5% of the period (45.5 ps; 43.5 ps) | 30.6 ps at SS | 30.9 ps at SS | sign-off `clocks` |
 | Slew | at most 0.32 ns data, 60 ps clock | 0.280 ns; clock 31.3 ps | 0.282 ns; clock 31.3 ps | sign-off `electrical`, `clocks` |
