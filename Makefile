@@ -19,32 +19,60 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) NUM_CORES=$(TILE_CORES)
 TILE_FLOW = $(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-.PHONY: synth-tile floorplan-tile place-tile resize-tile cts-tile grt-tile route-tile gds-tile floorplan-check slvt-tile timing-tile timing-routed-tile place-checks-tile views-tile views-placed-tile picture-tile check signoff clean-tile clean
+# Every flow stage runs through scripts/stage.py, which takes it as made
+# when its content key (its command, the committed files it reads, its
+# parents' keys, its thread count and the tools' versions) equals the one
+# stored beside its outputs in the work folder's keys/, whatever the files'
+# dates say, and otherwise runs it and every stage after it again. The
+# stages call the flow's do- targets, which check no dates of their own.
+STAGE = python3 $(CURDIR)/scripts/stage.py run
+RTL_FILES := $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+TILE_RTL_FILES := $(addprefix $(CURDIR)/rtl/,cmu_pkg.sv cmu_clock_gate.sv cmu_sram_64x64.sv) \
+  $(sort $(wildcard $(CURDIR)/rtl/cmu_tile*.sv))
+TILE_KEYS = $(TILE_WORK)/keys
+TILE_STAGE_IN = $(TILE_CONFIG) $(CURDIR)/flow/cmu_tile/cmu_tile.sdc $(CURDIR)/flow/cmu_tile/cmu_tile_scan.sdc
+
+# $(call tile_stage,NAME,PARENTS,INPUTS,OUTPUTS) before the stage's command;
+# commands of one stage are joined by a quoted '&&'
+tile_stage = $(STAGE) $(1) --keys $(TILE_KEYS) --threads $(TILE_CORES) $(addprefix --parent ,$(2)) \
+  --in $(TILE_STAGE_IN) $(3) --out $(4) --
+
+.PHONY: synth-tile floorplan-tile place-tile legal-tile cts-tile grt-tile route-tile gds-tile floorplan-check slvt-tile timing-tile timing-routed-tile place-checks-tile views-tile views-placed-tile picture-tile check signoff clean-tile clean
 
 synth-tile:
-	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)' synth
+	$(call tile_stage,tile-synth,,$(TILE_RTL_FILES),$(TILE_RESULTS)/1_synth.odb $(TILE_RESULTS)/1_synth.sdc) \
+	  $(TILE_ORFS) DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
 
 floorplan-tile: synth-tile
-	$(TILE_FLOW) floorplan
+	$(call tile_stage,tile-floorplan,tile-synth,$(addprefix $(CURDIR)/flow/,cmu_tile/pins.tcl cmu_tile/macros.tcl \
+	  cmu_tile/pdn.tcl scan_replace.tcl),$(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc) \
+	  $(TILE_FLOW) do-floorplan
 
-place-tile: synth-tile
-	$(TILE_FLOW) 3_3_place_gp
+# Global placement, with the scan chains stitched after it
+place-tile: floorplan-tile
+	$(call tile_stage,tile-place-gp,tile-floorplan,$(CURDIR)/flow/cmu_tile/post_global_place.tcl,$(TILE_RESULTS)/3_3_place_gp.odb) \
+	  $(TILE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-resize-tile: synth-tile
-	$(TILE_FLOW) 3_4_place_resized
+# Resizing and legal placement
+legal-tile: place-tile
+	$(call tile_stage,tile-place-dp,tile-place-gp,,$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc) \
+	  $(TILE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-cts-tile: resize-tile
-	$(TILE_FLOW) cts
+cts-tile: legal-tile
+	$(call tile_stage,tile-cts,tile-place-dp,$(CURDIR)/flow/cmu_tile/pre_cts.tcl $(CURDIR)/flow/cmu_tile/post_cts.tcl,$(TILE_RESULTS)/4_cts.odb) \
+	  $(TILE_FLOW) do-cts
 
 grt-tile: cts-tile
-	$(TILE_FLOW) grt
+	$(call tile_stage,tile-grt,tile-cts,,$(TILE_RESULTS)/5_1_grt.odb) $(TILE_FLOW) do-grt
 
 route-tile: grt-tile
-	$(TILE_FLOW) route
+	$(call tile_stage,tile-route,tile-grt,,$(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc) \
+	  $(TILE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Fill, final report with extracted parasitics, and the GDS
 gds-tile: route-tile
-	$(TILE_FLOW) finish
+	$(call tile_stage,tile-final,tile-route,$(CURDIR)/flow/final_report.tcl,$(addprefix $(TILE_RESULTS)/6_final.,odb v spef sdc gds)) \
+	  $(TILE_FLOW) do-finish do-gds
 
 floorplan-check:
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -66,30 +94,30 @@ place-checks-tile:
 TILE_RESULTS := $(TILE_WORK)/results/asap7/cmu_tile/base
 
 views-tile: gds-tile
-	for corner in slow fast typical; do \
-	  $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cmu_tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_ODB=6_final.odb VIEW_SPEF=$(TILE_RESULTS)/6_final.spef \
-	    VIEW_DIR=$(TILE_WORK)/views || exit 1; \
-	done
+	$(call tile_stage,tile-views,tile-final,$(CURDIR)/flow/cmu_tile/views.tcl,$(addprefix $(TILE_WORK)/views/cmu_tile,.lef \
+	  _slow.lib _fast.lib _typical.lib)) $(foreach corner,slow fast typical,$(TILE_FLOW) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/cmu_tile/views.tcl RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) \
+	  VIEW_ODB=6_final.odb VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_DIR=$(TILE_WORK)/views '&&')
 
 # Views of the placed tile, with placement parasitics and an ideal clock,
 # for the checks of every landing, which place the tile only
 views-placed-tile: place-tile
-	for corner in slow fast typical; do \
-	  $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cmu_tile/views.tcl RUN_LOG_NAME_STEM=views_placed_$$corner \
-	    VIEW_CORNER=$$corner VIEW_ODB=3_3_place_gp.odb VIEW_SPEF= VIEW_DIR=$(TILE_WORK)/views-placed || exit 1; \
-	done
+	$(call tile_stage,tile-views-placed,tile-place-gp,$(CURDIR)/flow/cmu_tile/views.tcl,$(addprefix \
+	  $(TILE_WORK)/views-placed/cmu_tile,.lef _slow.lib _fast.lib _typical.lib)) $(foreach corner,slow fast typical,$(TILE_FLOW) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/cmu_tile/views.tcl RUN_LOG_NAME_STEM=views_placed_$(corner) VIEW_CORNER=$(corner) \
+	  VIEW_ODB=3_3_place_gp.odb VIEW_SPEF= VIEW_DIR=$(TILE_WORK)/views-placed '&&')
 
 # Routed tile's timing at the planned period and at the raised one
 timing-routed-tile: gds-tile
-	for period in 909 869; do \
-	  $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cmu_tile/report_timing.tcl RUN_LOG_NAME_STEM=report_timing_routed_$$period \
-	    REPORT_ODB=$(TILE_RESULTS)/6_final.odb REPORT_SPEF=$(TILE_RESULTS)/6_final.spef CLK_PERIOD=$$period || exit 1; \
-	done
+	$(call tile_stage,tile-timing-routed,tile-final,$(CURDIR)/flow/cmu_tile/report_timing.tcl,$(foreach period,909 869,\
+	  $(TILE_WORK)/logs/asap7/cmu_tile/base/report_timing_routed_$(period).log)) $(foreach period,909 869,$(TILE_FLOW) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/cmu_tile/report_timing.tcl RUN_LOG_NAME_STEM=report_timing_routed_$(period) \
+	  REPORT_ODB=$(TILE_RESULTS)/6_final.odb REPORT_SPEF=$(TILE_RESULTS)/6_final.spef CLK_PERIOD=$(period) '&&')
 
 # Picture of the routed tile
 picture-tile: gds-tile
-	klayout -zz -rd gds=$(TILE_RESULTS)/6_final.gds \
+	$(call tile_stage,tile-picture,tile-final,$(CURDIR)/flow/picture_gds.py,$(TILE_WORK)/reports/asap7/cmu_tile/base/cmu_tile.png) \
+	  klayout -zz -rd gds=$(TILE_RESULTS)/6_final.gds \
 	  -rd picture=$(TILE_WORK)/reports/asap7/cmu_tile/base/cmu_tile.png -r $(CURDIR)/flow/picture_gds.py
 
 # Checks of every landing

@@ -290,7 +290,7 @@ switch $::env(DESIGN_NAME) {
       puts "check_floorplan: FAIL: no checks for $::env(DESIGN_NAME) ($level_checks)"
       exit 1
     }
-    source $level_checks
+    source $level_checks ;# stage input: flow/cmu/check_floorplan_top.tcl
   }
 }
 

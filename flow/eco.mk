@@ -18,16 +18,16 @@ ECO_FILL := 'FILLER*' 'DECAP*'
 .PHONY: eco-moves-check eco-tile eco-share-tile eco-slvt-tile eco-timing-tile eco-views-tile \
   eco-top eco-share-top eco-slvt-top
 
-# Build the frozen tile only where its database is missing
-$(TILE_RESULTS)/6_final.odb:
-	$(MAKE) gds-tile
-
-eco-tile: $(TILE_RESULTS)/6_final.odb
-	$(ECO_TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_stage.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_START=$(TILE_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-	$(ECO_TILE_FLOW) do-6_report
-	$(ECO_TILE_FLOW) do-gds
-	cp $(ECO_TILE_RESULTS)/6_1_fill.sdc $(ECO_TILE_RESULTS)/6_final.sdc
+# The tile's ECO: the repair, the final report and the GDS, as one stage
+# after the frozen tile's final stage
+eco-tile: gds-tile
+	$(call tile_stage,tile-eco,tile-final,$(CURDIR)/eco/eco_stage.tcl $(ECO_TILE_SDC) $(CURDIR)/flow/final_report.tcl,\
+	  $(addprefix $(ECO_TILE_RESULTS)/6_final.,odb v spef sdc gds)) \
+	  $(ECO_TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_stage.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_START=$(TILE_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) '&&' \
+	  $(ECO_TILE_FLOW) do-6_report '&&' \
+	  $(ECO_TILE_FLOW) do-gds '&&' \
+	  cp $(ECO_TILE_RESULTS)/6_1_fill.sdc $(ECO_TILE_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory eco-share-tile eco-slvt-tile eco-timing-tile
 
 # Share of the frozen tile's instances that the ECO touched
@@ -49,12 +49,12 @@ eco-timing-tile:
 	done
 
 # Abstract and timing views of the ECO tile for the top, one corner a session
-eco-views-tile:
-	for corner in slow fast typical; do \
-	  $(ECO_TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cmu_tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_ODB=6_final.odb VIEW_SPEF=$(ECO_TILE_RESULTS)/6_final.spef \
-	    VIEW_DIR=$(TILE_WORK)/views-$(ECO_VARIANT) SDC_FILE=$(ECO_TILE_SDC) || exit 1; \
-	done
+eco-views-tile: eco-tile
+	$(call tile_stage,tile-eco-views,tile-eco,$(CURDIR)/flow/cmu_tile/views.tcl $(ECO_TILE_SDC),$(addprefix \
+	  $(TILE_WORK)/views-$(ECO_VARIANT)/cmu_tile,.lef _slow.lib _fast.lib _typical.lib)) \
+	  $(foreach corner,slow fast typical,$(ECO_TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cmu_tile/views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_ODB=6_final.odb VIEW_SPEF=$(ECO_TILE_RESULTS)/6_final.spef \
+	  VIEW_DIR=$(TILE_WORK)/views-$(ECO_VARIANT) SDC_FILE=$(ECO_TILE_SDC) '&&')
 
 # The top's ECO works on the frozen top's routed database, on the ECO
 # tile's views and GDS, and writes the flow variant eco beside it. The
@@ -62,23 +62,26 @@ eco-views-tile:
 # repair the top's margin at the tiles' clock pins (tile_margin.tcl).
 ECO_TOP_SDC := $(CURDIR)/eco/cmu_eco.sdc
 ECO_TOP_RESULTS = $(TOP_WORK)/results/asap7/cmu/$(ECO_VARIANT)
-ECO_TOP_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) ECO_SDC=$(ECO_TOP_SDC) ECO_SCAN_SDC=$(CURDIR)/flow/cmu/cmu_scan.sdc \
+
+# The top's ECO of record, eco-top-03, ran with 8 threads
+ECO_TOP_CORES ?= 8
+ECO_TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(ECO_TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  FLOW_VARIANT=$(ECO_VARIANT) ECO_SDC=$(ECO_TOP_SDC) ECO_SCAN_SDC=$(CURDIR)/flow/cmu/cmu_scan.sdc \
   TILE_VIEWS=$(TILE_WORK)/views-$(ECO_VARIANT) TILE_GDS=$(ECO_TILE_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.odb:
-	$(MAKE) final-top
-
-$(TILE_WORK)/views-$(ECO_VARIANT)/cmu_tile.lef:
-	$(MAKE) eco-tile eco-views-tile
-
-eco-top: $(TOP_RESULTS)/6_final.odb $(TILE_WORK)/views-$(ECO_VARIANT)/cmu_tile.lef
-	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_stage.tcl RUN_LOG_NAME_STEM=eco \
+eco-top: final-top eco-views-tile
+	$(STAGE) top-eco --keys $(TOP_KEYS) --threads $(ECO_TOP_CORES) --parent top-gds --parent tile-eco-views \
+	  --in $(TOP_STAGE_IN) $(CURDIR)/eco/eco_stage.tcl $(ECO_TOP_SDC) $(CURDIR)/eco/cmu_eco_moves.tcl \
+	  $(call TOP_HOOKS,routing_layers.tcl tile_margin.tcl pre_final_report.tcl) $(CURDIR)/flow/final_report.tcl \
+	  --out $(addprefix $(ECO_TOP_RESULTS)/6_final.,odb v spef sdc gds) -- \
+	  $(ECO_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_stage.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_START=$(TOP_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_ROUTING_TCL=$(CURDIR)/flow/cmu/routing_layers.tcl ECO_MARGIN_TCL=$(CURDIR)/flow/cmu/tile_margin.tcl \
-	  ECO_MOVES_TCL=$(CURDIR)/eco/cmu_eco_moves.tcl
-	$(ECO_TOP_FLOW) do-6_report
-	$(ECO_TOP_FLOW) do-gds
-	cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_final.sdc
+	  ECO_MOVES_TCL=$(CURDIR)/eco/cmu_eco_moves.tcl '&&' \
+	  $(ECO_TOP_FLOW) do-6_report '&&' \
+	  $(ECO_TOP_FLOW) do-gds '&&' \
+	  cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory eco-share-top eco-slvt-top
 
 # The top's move list against the frozen top, and three bad lists that

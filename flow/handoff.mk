@@ -26,9 +26,16 @@ HANDOFF_TOP_FILES := cmu.gds cmu.v cmu.spef cmu_func.sdc cmu_shift.sdc
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS)) picture-small-tile picture-small-top
 
-# Hand off one revision at a time, base first, even under -j
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
-.NOTPARALLEL: handoff
+# Hand off one revision at a time, base first, as one stage after both
+# revisions' final stages. Its recipes are in this file, which is therefore
+# one of its inputs.
+HANDOFF_IN = $(CURDIR)/flow/handoff.mk $(wildcard $(CURDIR)/flow/handoff/*.tcl) $(CURDIR)/flow/cmu_tile/views.tcl \
+  $(wildcard $(CURDIR)/signoff/*.toml $(CURDIR)/flow/cmu/*.sdc $(CURDIR)/flow/cmu_tile/*.sdc $(CURDIR)/eco/*)
+
+handoff:
+	$(STAGE) handoff --keys $(HANDOFF_DIR)/keys --threads $(TILE_CORES)/$(TOP_CORES) --parent top-gds --parent top-eco \
+	  --in $(HANDOFF_IN) --out $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/SHA256SUMS) -- \
+	  $(foreach revision,$(HANDOFF_REVISIONS),$(MAKE) --no-print-directory handoff-$(revision) '&&')
 
 # The ECO revision is a flow variant of its own in the same work folders.
 # Each revision stops at the first missing input or failed session.
