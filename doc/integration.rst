@@ -411,6 +411,18 @@ tile-11 and top-19, the ECO revision from eco-tile-03 and eco-top-03,
 each ending with its ``SHA256SUMS`` (22 minutes for both, with
 ``TILE_CORES=4 TOP_CORES=4``).
 
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is the hand-off that ``make signoff RELEASE=1`` writes from a
+clean checkout of commit ``0ca2aa1``: the two folders above,
+``build/handoff/base`` and ``build/handoff/eco``, each with the files
+listed and its ``SHA256SUMS``, which runs/release-1.0.rst copies once the
+run has written them. The run resumes across working sessions through the
+stages' content keys. It has not reached the hand-off yet
+(runs/release-1.0.rst), so until it does, the hand-off files of record are
+the ones written from tile-11, top-19, eco-tile-03 and eco-top-03.
+
 Checking the integration
 ------------------------
 

@@ -8,7 +8,7 @@ banks each, and streams the finished mesh to the FFT engine at the end
 of every time step. The top is an L-shaped block: the router port takes
 the northeast quarter of its bounding box.
 
-![The routed tile (tile-09), macros in red and cells in blue, drawn without the power grid](runs/tile-09-tile.png)
+![The routed tile from the release run's GDS (release-1.0, the same layout as tile-10 and tile-11), macros in red and cells in blue, drawn without the power grid](runs/release-1.0-tile.png)
 
 ![The routed top (top-19), drawn the same way, with each tile from its own GDS](runs/top-19-top.png)
 
@@ -34,12 +34,43 @@ run of its own:
 
 With the gates, the four-state reset run on the routed netlists of both
 revisions passes, so `signoff/pending` holds no row. Open is the release
-run. top-18, the top of record before top-19, and its ECO eco-top-02 stay in
-runs/ with their sign-off runs.
+run (below). top-18, the top of record before top-19, and its ECO
+eco-top-02 stay in runs/ with their sign-off runs.
 
 The tile was rebuilt from committed files on a new machine (tile-11) and
 gave tile-10's figures and sign-off figures to the last digit, as did its
 ECO (eco-tile-03) those of eco-tile-02 (runs/tile-11).
+
+## Release 1.0
+
+Release 1.0 is commit `0ca2aa1`: the flow of the databases of record, with
+every stage of `make signoff` keyed by content so that the run resumes
+across working sessions. The release is declared once
+`make signoff RELEASE=1`, from a clean checkout of that commit and resumed
+only through the keys, has ended with every step passed: both levels of
+both revisions SIGNOFF PASS with `--release`, the project's own checks and
+the hand-off. It has not ended yet, so release 1.0 is not declared
+(runs/release-1.0.rst).
+
+Part 1 of the run (2026-12-25, from an empty build folder, 4 hours 3
+minutes) made the tile, its views, its sign-off with `--release` (SIGNOFF
+PASS, 28 passed, `record` among them), its own checks, its ECO and the
+ECO's views, and the top from synthesis through the global route. Every
+database of the tile and the ECO tile is byte for byte tile-11's and
+eco-tile-03's, and the top's are top-19's through the clock tree; the
+global route's database differs from top-19's in data that its DEF does
+not carry, while the DEF, the netlist, the route guides and every figure
+of its log are the same. The tile figures of the table below are the
+release run's as well; the top's, the ECO top's and the hand-off come in
+the later parts, as does the top's picture from the release GDS (the one
+above is top-19's). The top's detailed route, about 2.5 hours, is the next
+stage (runs/release-1.0.rst).
+
+To resume it, clone `0ca2aa1` afresh at the same path, link `build/` to
+the same build folder and run `make signoff RELEASE=1` again: stages whose
+keys and outputs are in the build folder are taken as made, and the run
+goes on at the first stage not made. Should the build folder be lost, the
+run starts again from empty.
 
 ## Targets and results
 
@@ -91,9 +122,12 @@ which the project needs but does not contain.
 |---|---|
 | `make check` | The checks of every landing: the test command that CI runs |
 | `make signoff` | Both levels of both revisions from a clean checkout to GDS, their sign-off runs, the project's own checks and the hand-off (hours); `make signoff RELEASE=1` signs off with `--release` |
-| `make synth-tile`, `make place-tile`, `make gds-tile` | Tile synthesis, placement through global placement, and the whole flow to GDS |
+| `make synth-tile`, `make place-tile`, `make legal-tile`, `make gds-tile` | Tile synthesis, placement through global placement, through legal placement, and the whole flow to GDS |
 | `make views-tile` | The routed tile's abstract and timing views, one corner a session |
-| `make synth-top`, `make place-top`, `make grt-top`, `make final-top` | The top on the tile's views, through placement, global routing or to GDS with the closing round on the routed database, with the routed tile's GDS merged |
+| `make synth-top`, `make place-top`, `make grt-top`, `make close-top`, `make swap-top`, `make final-top` | The top on the tile's views, through placement, global routing, the closing round on the routed database, the swap stage, or to GDS with the routed tile's GDS merged |
+| `python3 scripts/stage.py list` | The stages made in `build/`, with their keys, thread counts and wall times |
+| `python3 scripts/compare_builds.py A B --level cmu_tile/base` | Every stage file of two build folders compared byte for byte, without the SPEF's and GDS's time stamps |
+| `python3 scripts/route_passes.py LOG` | The detailed router's passes in a `5_2_route` log, with their violations and time |
 | `make picture-routed-top` | The picture of the routed top from its GDS |
 | `make picture-small-tile`, `make picture-small-top` | Small pictures of each level from its GDS: macros, cells and channels without the power grid |
 | `make handoff` | Both revisions' GDS, tile abstract and timing views, netlists, SPEF and SDC by mode, and the ECO scripts, under `build/handoff` |
@@ -103,7 +137,7 @@ which the project needs but does not contain.
 | `make slvt-tile`, `make slvt-top` | The SLVT share of each level |
 | `make near-critical-tile`, `make near-critical-top` | The setup endpoints within 40 ps of zero at SS, the load of the 1.15 GHz ECO |
 | `make eco-tile` | The tile's 1.15 GHz timing ECO on its routed database, as the flow variant `eco`, with the share of touched instances, the SLVT share and the timing before and after |
-| `make eco-top` | The top's 1.15 GHz timing ECO on its routed database and the ECO tile's views, as the flow variant `eco` |
+| `make eco-top` | The top's 1.15 GHz timing ECO on its routed database and the ECO tile's views, as the flow variant `eco`, with 8 threads as eco-top-03 (`ECO_TOP_CORES`) |
 | `signoff run signoff/cmu_tile_eco.toml` | Sign-off of the ECO tile at 869.6 ps against the frozen tile |
 | `signoff run signoff/cmu_eco.toml` | Sign-off of the ECO top at 869.6 ps against the frozen top |
 | `python3 model/gen_cases.py` | Regenerates the test vectors |
@@ -113,21 +147,35 @@ Build results go to `build/`, which is never committed. A miss of a
 sign-off run or of the project's own checks on a database of record
 stands in `signoff/pending` with its figure; the file holds no row now.
 
-`make signoff` over both revisions has not been run, nor the release
-run. It now runs the steps that need none of each other's outputs side by
-side (the tile's sign-off and ECO beside the top's build, the top's own
-checks and ECO beside its sign-off), but from a clean checkout it still
-rebuilds the tile (59 minutes for tile-11) and the top from synthesis
-(5 hours 10 minutes to the end of the detailed route for top-19, of which
-the global route's hold repair took 87 minutes and the detailed route 157)
-before the closing round, the ECO and the sign-off runs, more than a
-working session. The databases of record
-were each built and signed off in runs of their own from committed files;
-top-19 in steps, its route kept from an earlier session, its closing round
-at commit `200f571` and its swap stage at `ca66ab5` (runs/top-19).
-The repair on the routed top of `flow/cmu/route_repair.tcl` is not a
-flow step (top-15); the closing round of `flow/cmu/close.tcl` is, and
-top-19 is the top of record.
+Every flow stage of both levels, the views, the closing round, the swap
+stage, both ECO stages, the hand-off, the sign-off runs and the project's
+own checks in `make signoff` run through `scripts/stage.py`, which keys
+each by content: a SHA-256 of its command (with the checkout's path as
+`.`), the committed files it reads and the Tcl files they source, its
+parents' stored keys, its pinned thread count (`TILE_CORES=8`,
+`TOP_CORES=12`, `ECO_TOP_CORES=8`) and the versions of the tools, the
+flow and the platform. The key is stored in the work folder's `keys/`
+beside the outputs. A run takes a stage as made where its key and outputs
+are there, whatever the files' dates say, and otherwise runs it and every
+stage after it again; a stage cut off by a stop keeps no key and runs
+again whole. A sign-off run's verdict is kept once the run has ended with
+its `SIGNOFF` line, and a check's once it has passed. So `make signoff`,
+run again from a fresh clone with the same `build/`, resumes at the first
+stage not yet made. `tests/stages/run.py` (every landing) and
+`tests/stages/tile_demo.sh` on the tile through legal placement show the
+cases (runs/stages-tile-demo.txt).
+
+From an empty `build/` the run rebuilds the tile (85 minutes to its
+views, release-1.0) and the top from synthesis (5 hours 10 minutes to the
+end of the detailed route for top-19, of which the global route's hold
+repair took 87 minutes and the detailed route 157) before the closing
+round, the ECO and the sign-off runs, more than a working session, so it
+runs in parts. The databases of record were each built and signed off in
+runs of their own from committed files; top-19 in steps, its route kept
+from an earlier session, its closing round at commit `200f571` and its
+swap stage at `ca66ab5` (runs/top-19). The repair on the routed top of
+`flow/cmu/route_repair.tcl` is not a flow step (top-15); the closing round
+of `flow/cmu/close.tcl` is, and top-19 is the top of record.
 
 ## Documents
 
