@@ -235,11 +235,25 @@ runs/release-1.0-compare.txt):
   -40.3 ps, TNS -80.2 ps, hold WNS 50.1 ps``, 2,111 delay buffers), and
   the DEF and the Verilog netlist written from both databases, and the
   route guides, are the same byte for byte. What differs lies in data that
-  DEF does not carry; it was not found in this part. The global route's
-  pin access runs on 12 threads, and the detailed route reads its access
-  points, so the next part's route will show whether the difference
-  matters: top-16 and top-19 began their routes with the same count of
-  16,466 violations and then took 8 and 15 passes.
+  DEF does not carry; it was not found in part 1. At the start of part 2,
+  a dump of every net's guides from both databases (layer, via layer,
+  rectangle and the congested, jumper and terminal flags, in the order the
+  database lists them; ``getTracks`` lists none in either) was the same
+  line for line, 505,601 guides. The first differing byte of the two files
+  is a net's first-guide index: from net ``band_word[11]`` on, the guides'
+  internal ids in the release database are 3 higher than top-19's
+  (501,074 against 501,071), the guides themselves unchanged. Why the ids
+  differ was not shown; a likely cause is that the hook reroutes nets
+  after each repair, freeing and making guides as it goes, so that the
+  ids its table hands out depend on the order of that work while what
+  each net holds does not. ``scripts/compare_builds.py --dump`` now makes
+  this comparison (``scripts/odb_dump.tcl``: the DEF, and the guides
+  without their ids); it was seen to fail on a database with one
+  instance moved and on one with one guide removed, and to report a
+  block property that neither dump carries as a difference in the bytes
+  alone, which is its limit (``tests/compare_builds/probe.sh``,
+  runs/compare-builds-probe.txt). The detailed route reads each net's
+  guides, not their ids; part 2 below shows its result.
 
 So the keyed stages, which call the flow's ``do-`` targets, give the
 same databases as the targets of record did. The tile's detailed route,

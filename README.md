@@ -126,7 +126,7 @@ which the project needs but does not contain.
 | `make views-tile` | The routed tile's abstract and timing views, one corner a session |
 | `make synth-top`, `make place-top`, `make grt-top`, `make close-top`, `make swap-top`, `make final-top` | The top on the tile's views, through placement, global routing, the closing round on the routed database, the swap stage, or to GDS with the routed tile's GDS merged |
 | `python3 scripts/stage.py list` | The stages made in `build/`, with their keys, thread counts and wall times |
-| `python3 scripts/compare_builds.py A B --level cmu_tile/base` | Every stage file of two build folders compared byte for byte, without the SPEF's and GDS's time stamps |
+| `python3 scripts/compare_builds.py A B --level cmu_tile/base [--dump]` | Every stage file of two build folders compared byte for byte, without the SPEF's and GDS's time stamps; with `--dump`, a database whose bytes differ is compared by its DEF and every net's global-route guides (`scripts/odb_dump.tcl`), which do not carry the guides' internal ids; `tests/compare_builds/probe.sh BUILD` shows it fail on a moved instance and on a removed guide, and shows its limit: a block property, in neither dump, is reported as a difference in the bytes alone (runs/compare-builds-probe.txt) |
 | `python3 scripts/route_passes.py LOG` | The detailed router's passes in a `5_2_route` log, with their violations and time |
 | `make picture-routed-top` | The picture of the routed top from its GDS |
 | `make picture-small-tile`, `make picture-small-top` | Small pictures of each level from its GDS: macros, cells and channels without the power grid |
