@@ -304,8 +304,17 @@ Figures so far
      - floorplan, SLVT share, four-state reset on the RTL (three runs),
        scan shift of 4 chains, clock report: all passed
 
-The top's figures, the ECO top's, the flat timing, the IR budget and the
-hand-off come in the later parts.
+   * - Core clock, top, routed: the final report (release run, part 2)
+     - +7.1 ps setup at SS, +8.8 ps hold at FF, 61,304 cells, 0 routing
+       violations (top-19, final report)
+     - +7.1 ps, +8.8 ps, 61,304 cells, 0 violations
+   * - SLVT share, top (part 2)
+     - 2.2%
+     - 2.2% of 58,213 cells
+
+The top's sign-off figures (setup and hold in both modes, port skew,
+slew, IR drop, power), the ECO top's, the flat timing, the IR budget and
+the hand-off come in the next part.
 
 Where the time goes
 -------------------
@@ -357,18 +366,147 @@ last 74 violations. So
 more threads would shorten the first two passes alone, and would make a
 new top, which this release does not.
 
+Part 2: 2026-12-26, from 02:00 UTC
+----------------------------------
+
+The same command, ``make signoff RELEASE=1``, ran from a fresh clone of
+``0ca2aa1`` at the same path with the same build folder, on the same
+machine. The landing checks passed again (``signoff lock``, the stage
+tests, the scan gate's test). Every stage that part 1 made was taken as
+made by its key: the 11 tile stages, the ECO tile and its views, the six
+top stages through the global route, the tile's sign-off and its five
+checks (each replaying its kept verdict). The first stage without a key,
+``top-route``, ran; the stages below ran in this part (end times UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Key
+     - Threads
+     - Ended
+     - Wall time
+   * - ``top-route``
+     - ``927107f64bbfa548``
+     - 12
+     - 12-26 04:53
+     - 172.6 min
+   * - ``top-close``
+     - ``2b3c6ba4b22a714a``
+     - 12
+     - 12-26 06:13
+     - 80.1 min
+   * - ``top-swap``
+     - ``f51aa466b9afa486``
+     - 12
+     - 12-26 06:25
+     - 11.6 min
+   * - ``top-gds``
+     - ``ed27159f4150cae0``
+     - 12
+     - 12-26 06:25
+     - 0.5 min
+   * - ``check-top-floorplan``
+     - ``a731443007985d19``
+     - -
+     - 12-26 06:26
+     - 0.7 min
+   * - ``check-top-slvt``
+     - ``551ad5b2c5aff65f``
+     - -
+     - 12-26 06:26
+     - 0.2 min
+   * - ``check-fourstate-netlist``
+     - ``f35a3db98e14fde6``
+     - -
+     - 12-26 06:41
+     - 15.0 min
+
+The top's detailed route took 15 passes with top-19's violation counts,
+pass for pass (``scripts/route_passes.py`` on its log), in 167 minutes
+against top-19's 152. The single-thread passes took longer here (pass 5:
+24.0 against 19.2 minutes) on the same machine, with no other stage
+running; the counts and the result are the same:
+
+.. code-block:: text
+
+   pass  0 (optimization):  16466 violations,  19.9 min wall,  214.4 min CPU (10.8 threads busy)
+   pass  1 (optimization):   2540 violations,  24.0 min wall,  256.9 min CPU (10.7 threads busy)
+   pass  2 (optimization):   1547 violations,  10.0 min wall,   88.5 min CPU (8.8 threads busy)
+   pass  3 (optimization):    180 violations,  10.1 min wall,   40.5 min CPU (4.0 threads busy)
+   pass  4 (optimization):     74 violations,   4.7 min wall,    6.4 min CPU (1.4 threads busy)
+   pass  5 (guides tiles):     44 violations,  24.0 min wall,   24.0 min CPU (1.0 threads busy)
+   pass  6 (guides tiles):     33 violations,  20.4 min wall,   20.3 min CPU (1.0 threads busy)
+   pass  7 (guides tiles):     26 violations,   8.3 min wall,    8.5 min CPU (1.0 threads busy)
+   pass  8 (guides tiles):     26 violations,   7.8 min wall,    7.8 min CPU (1.0 threads busy)
+   pass  9 (stubborn tiles):     10 violations,  14.3 min wall,  113.2 min CPU (7.9 threads busy)
+   pass 10 (guides tiles):      9 violations,   5.3 min wall,    5.3 min CPU (1.0 threads busy)
+   pass 11 (guides tiles):      7 violations,   4.2 min wall,    4.2 min CPU (1.0 threads busy)
+   pass 12 (guides tiles):      3 violations,   5.2 min wall,    5.2 min CPU (1.0 threads busy)
+   pass 13 (guides tiles):      3 violations,   1.0 min wall,    1.0 min CPU (1.0 threads busy)
+   pass 14 (stubborn tiles):      0 violations,   7.6 min wall,   65.7 min CPU (8.6 threads busy)
+   route_passes: 15 passes, 166.8 min wall, 862.0 min CPU, last count 0
+
+``scripts/compare_builds.py --dump`` against the build of record:
+``5_route.spef`` is top-19's byte for byte (less its date), and
+``5_2_route.odb``, ``5_3_fillcell.odb`` and ``5_route.odb`` differ in
+their bytes alone: the DEF written from each, with every routed wire,
+and every net's guides are the same, 58,534 nets and 505,601 guides, as
+for ``5_1_grt.odb``. The global route's difference in guide ids did not
+reach the route.
+
+The closing round (``top-close``: the extraction, the round's four
+steps, its detailed route and the final report) wrote top-19's log line
+for line, less times and paths: the same 65 cells added, 7 swapped, 118
+nets routed again, and the route's passes at 500, 225, 198, 6, 4, 4, 7
+and 0 violations, in 59.5 minutes here against 41.8. Its final report read
+``slow setup WNS -1.5 ps`` and ``fast ... hold WNS 8.8 ps``, as top-19's
+sixth round. The swap stage then gave top-19's final report::
+
+    final: slow setup WNS 7.1 ps, TNS 0.0 ps, hold WNS 18.2 ps
+    final: fast setup WNS 168.3 ps, TNS 0.0 ps, hold WNS 8.8 ps
+
+``scripts/compare_builds.py --dump`` on the whole top
+(runs/release-1.0-compare-top.txt) found no file whose content differs
+from top-19's: ``6_final.gds`` (less its dates), ``6_final.spef`` (less
+its date), ``6_final.v``, ``6_final.sdc`` and every other SPEF, netlist
+and SDC are the same byte for byte, and the six databases from the
+global route on (``5_1_grt.odb`` to ``6_final.odb``) differ in their
+bytes alone: the same DEF and the same guides, 58,599 nets and 506,211
+guides in the final database. The picture drawn from the release GDS
+(``make picture-small-top``, runs/release-1.0-top.png) is top-19's
+picture byte for byte.
+
+After ``top-gds``, ``make signoff`` started beside one another, at
+06:25: the top's sign-off with ``--release`` (``signoff-cmu``), the ECO
+tile's (``signoff-cmu_tile_eco``), the top's own checks and, once the ECO
+tile's group had run its reports again outside any key, the ECO top
+(``top-eco``, from 06:35). The first three of the top's checks passed:
+the floorplan check on ``6_final.odb`` (all passed), the SLVT share
+(2.2% of 58,213 cells, limit 32%) and the four-state reset on the routed
+netlists of the tile and the top (three reset runs, ``scan_out`` and every
+other control output known after reset).
+
+At 06:52 UTC this part stopped being recorded, so that the records could
+land within the session; the run went on until the session's stop, which
+ends it. Still running then, and keeping no key unless they ended before
+the stop: the top's sign-off (``signoff-cmu``, from 06:25), the ECO
+tile's (``signoff-cmu_tile_eco``, from 06:25), the top's scan-shift check
+(from 06:41) with the clock report and the ECO move check after it, and
+the ECO top (``top-eco``, from 06:35). The next part's ``stage.py list``
+will show which, if any, ended; a stage that did not end runs again
+whole.
+
 Next part
 ---------
 
 The next part runs ``make signoff RELEASE=1`` again from a fresh clone of
 ``0ca2aa1`` at ``/var/cache/release-1.0/src`` with ``build/`` linked to
-``/var/cache/release-1.0/build``. By the keys, it should run, in this
-order: the top's detailed route (about 2.5 hours), the closing round, the
-swap stage and the GDS (top-19: about 1.5 hours); then beside one another
-the top's own checks, its sign-off (top-19: 1.3 to 2.5 hours), the ECO
-tile's sign-off and the ECO top (eco-top-03: about 1.5 hours) with its
-checks; then the ECO top's sign-off, flat timing and the IR budget of both
-revisions, and the hand-off. That is more than one session, so a third
-part is likely. If the route differs from top-19's, every database after
-it does too, and the figures of this record's table are compared with the
-new ones, as the release's own.
+``/var/cache/release-1.0/build``. By the keys, every stage through
+``top-gds`` and the checks that passed are taken as made; it should run
+beside one another the top's sign-off (top-19: 1.3 to 2.5 hours), the ECO
+tile's sign-off, the top's remaining checks and the ECO top (eco-top-03:
+about 1.5 hours) with its checks; then the ECO top's sign-off, flat
+timing and the IR budget of both revisions, and the hand-off: about 4
+hours, if nothing differs from the records. Its figures are compared with
+the table above, row by row.

@@ -60,3 +60,4 @@ top-19,cmu,6_final (closing round 6 and close_swap at ca66ab5),7.1,0.0,8.8,0,0,1
 eco-top-03,cmu,eco 6_final,12.0,0.0,8.5,0,0,180133,61329
 release-1.0,cmu_tile,6_final,68.8,0.0,10.4,0,0,12125.0,35408
 release-1.0,cmu,5_1_grt,-40.3,-80.2,28.0,0,n/a,180133,n/a
+release-1.0,cmu,6_final,7.1,0.0,8.8,0,0,180133,61304

@@ -10,7 +10,7 @@ the northeast quarter of its bounding box.
 
 ![The routed tile from the release run's GDS (release-1.0, the same layout as tile-10 and tile-11), macros in red and cells in blue, drawn without the power grid](runs/release-1.0-tile.png)
 
-![The routed top (top-19), drawn the same way, with each tile from its own GDS](runs/top-19-top.png)
+![The routed top from the release run's GDS (release-1.0, the same layout as top-19), drawn the same way, with each tile from its own GDS](runs/release-1.0-top.png)
 
 The RTL is frozen at commit `c8f92bf` (specification, RTL changes and the
 freeze). Both revisions are signed off at both levels, each database in a
@@ -55,16 +55,24 @@ the hand-off. It has not ended yet, so release 1.0 is not declared
 Part 1 of the run (2026-12-25, from an empty build folder, 4 hours 3
 minutes) made the tile, its views, its sign-off with `--release` (SIGNOFF
 PASS, 28 passed, `record` among them), its own checks, its ECO and the
-ECO's views, and the top from synthesis through the global route. Every
+ECO's views, and the top from synthesis through the global route. Part 2
+(2026-12-26, from 02:00 UTC) took all of those as made by their keys and
+made the top's detailed route (173 minutes), closing round (80), swap
+stage (12) and GDS, and the top's floorplan, SLVT and four-state
+netlist checks. Every
 database of the tile and the ECO tile is byte for byte tile-11's and
-eco-tile-03's, and the top's are top-19's through the clock tree; the
-global route's database differs from top-19's in data that its DEF does
-not carry, while the DEF, the netlist, the route guides and every figure
-of its log are the same. The tile figures of the table below are the
-release run's as well; the top's, the ECO top's and the hand-off come in
-the later parts, as does the top's picture from the release GDS (the one
-above is top-19's). The top's detailed route, about 2.5 hours, is the next
-stage (runs/release-1.0.rst).
+eco-tile-03's. The top's GDS, SPEF, netlist and SDC are top-19's byte for
+byte, less the writers' dates, and its databases from the global route on
+differ from top-19's in their bytes alone: the same DEF and the same
+global-route guides, with the guides' internal ids shifted
+(`scripts/compare_builds.py --dump`). The final report repeats top-19's
++7.1 ps setup at SS and +8.8 ps hold at FF. The tile figures of the table
+below are the release run's as well; the top's sign-off figures, the ECO
+top's and the hand-off come in the next part. Both pictures above are
+drawn from the release run's GDS. The top's and the ECO tile's sign-off
+runs, the top's remaining checks and the ECO top were still running when
+part 2's records landed; any that did not end before the session's stop
+keeps no key and runs again whole in the next part (runs/release-1.0.rst).
 
 To resume it, clone `0ca2aa1` afresh at the same path, link `build/` to
 the same build folder and run `make signoff RELEASE=1` again: stages whose
