@@ -5,7 +5,7 @@ HANDOFF_REVISIONS := base eco
 
 # Core clock of each revision, for the SDC and the tile's timing views
 HANDOFF_PERIOD_base := 909
-HANDOFF_PERIOD_eco := 869
+HANDOFF_PERIOD_eco := 869.5
 
 # Folders of the revision that the recipe runs for
 HANDOFF_OUT = $(HANDOFF_DIR)/$*

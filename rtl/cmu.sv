@@ -79,9 +79,14 @@ module cmu
   localparam int OUTPUT_RESET = LINK_RESETS + 6;
   localparam int CHANNEL_RESETS = LINK_RESETS + 7;
 
-  // dispatch queue depth, which covers the B-spline unit's latency at full rate
-  localparam int DISPATCH_DEPTH = 6;
-  localparam int OUTPUT_DEPTH = 16;
+  // Each credit loop holds at least as many credits as its round trip, from
+  // a credit's issue to the first cycle at which it can be issued again,
+  // carries at the loop's full rate (specification, Credit loops).
+  // B-spline unit and dispatch queue: 13 cycles at one atom per two cycles.
+  localparam int DISPATCH_DEPTH = 7;
+  // Drain collector and output FIFO: up to 17 cycles, for tile 7, at one
+  // word per cycle.
+  localparam int OUTPUT_DEPTH = 17;
 
   // reset
   logic                 core_rst_n;

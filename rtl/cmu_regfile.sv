@@ -154,9 +154,10 @@ module cmu_regfile (
     end
   end
 
-  // commands toward clk, one strobe for each write of a 1
-  assign clear_counters = write & (write_word == CMD) & write_strobe[0] & write_data[0];
-  assign clear_flags = write & (write_word == CMD) & write_strobe[0] & write_data[1];
+  // commands toward clk, one strobe for each write of a 1 to CMD; a write
+  // to an unmapped or unaligned address acts on nothing
+  assign clear_counters = write & ~write_error & (write_word == CMD) & write_strobe[0] & write_data[0];
+  assign clear_flags = write & ~write_error & (write_word == CMD) & write_strobe[0] & write_data[1];
 
   // read, counters and flags are sampled from clk
   assign read = axil_arvalid & axil_arready;

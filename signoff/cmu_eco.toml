@@ -22,13 +22,13 @@ reason = "The ECO moves two clock repeaters of the frozen tree, wire10887 and wi
 # The raised clock, 1.15 GHz
 [[goal]]
 figure = "period_ns"
-max = 0.8696
+max = 0.8695
 
 # The bumps feed the top: a 20 um lattice of 4 um pads on M9, VDD and VSS in
 # a checkerboard, so each rail's bumps stand 40 um apart. Three points along
 # the strap under each pad, as the flow's bumps.tcl writes them.
 [power]
-workload = "test=workload +period_ns=0.8696"
+workload = "test=workload +period_ns=0.8695"
 sources.VDD = [
   ["M9", 6.540, 4.516],
   ["M9", 6.540, 6.016],

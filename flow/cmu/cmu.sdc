@@ -30,6 +30,16 @@ create_clock -name aclk -period $aclk_period [get_ports aclk]
 set_clock_uncertainty -setup 25 [get_clocks {clk aclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk aclk}]
 
+# Skew of aclk against clk at the block's pins, up to CLK_ACLK_SKEW ps either
+# way, on every path between the two clocks in both directions: a chip that
+# makes aclk from clk by a divider flop delivers it late by tens of ps. The
+# inter-clock uncertainty replaces the clock's own, so it carries both.
+set clk_aclk_skew [cmu_setting CLK_ACLK_SKEW 50]
+foreach {from to} {clk aclk aclk clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {25 + $clk_aclk_skew}]
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {8 + $clk_aclk_skew}]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
