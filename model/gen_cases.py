@@ -353,7 +353,45 @@ def wrap():
     return run
 
 
-RUNS = [workload, mix, sorted_run, backpressure, steps, reset, axi, overflow, wrap]
+def unaligned():
+    run = Run("unaligned", 10)
+    error = cm.atom_beat(*(run.rng.getrandbits(32) for _ in range(3)), run.charge(), 9)
+    atom = node_atom(run, (5, 9, 20))
+    first = run.segment([error, atom], note="an error beat and one atom, for a command to clear")
+    assert (first["atoms"], first["errors"], first["flags"]) == (1, 1, cm.FLAG_BAD_TYPE)
+    run.segment([run.marker()], note="the atom's step, after the counters and flags are cleared")
+    return run
+
+
+def drain():
+    run = Run("drain", 11)
+    run.segment([run.marker()], note="empty step on an idle node")
+    return run
+
+
+def interleaved():
+    run = Run("interleaved", 12)
+    atoms = []
+
+    # place every stencil inside one tile, the tiles in turn
+    for n in range(600):
+        t = n % 8
+        corner = (cm.TILE[0] * (t & 1), cm.TILE[1] * (t >> 1 & 1), cm.TILE[2] * (t >> 2))
+        base = tuple(corner[k] + run.rng.randint(0, cm.TILE[k] - 4) for k in range(3))
+        atoms.append(base_atom(run, base, origin=WORKLOAD_ORIGIN))
+
+    # check that each atom reaches its own tile alone
+    probe = cm.Node()
+    probe.set_origin(WORKLOAD_ORIGIN)
+    for n, beat in enumerate(atoms):
+        kind, base = probe.classify(beat)
+        assert kind == "atom" and cm.tile_mask(base) == 1 << n % 8
+
+    run.segment(atoms + [run.marker()], WORKLOAD_ORIGIN, note="atoms inside one tile each, tiles in turn")
+    return run
+
+
+RUNS = [workload, mix, sorted_run, backpressure, steps, reset, axi, overflow, wrap, unaligned, drain, interleaved]
 
 
 def main():

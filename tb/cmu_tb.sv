@@ -262,6 +262,7 @@ module cmu_tb;
   int rtr_gap_percent = 0;
   int markers_accepted = 0;
   int atoms_accepted = 0;
+  longint atom_edge [MAX_BEATS];
   longint first_atom_cycle = -1;
   longint last_atom_cycle = -1;
   longint first_accept_cycle = -1;
@@ -296,6 +297,7 @@ module cmu_tb;
     if (kind == 16'h0001)
       markers_accepted++;
     if (kind == 16'h0000) begin
+      atom_edge[atoms_accepted % MAX_BEATS] = cycle + 1;
       atoms_accepted++;
       if (first_atom_cycle < 0) begin
         first_atom_cycle = cycle + 1;
@@ -311,6 +313,7 @@ module cmu_tb;
   // FFT link, checked word by word against the model
 
   int fft_word = 0;
+  longint fft_edge [NODE_WORDS];
   int stall_position [32];
   int stall_length [32];
   int stall_count = 0;
@@ -346,6 +349,7 @@ module cmu_tb;
       fail($sformatf("FFT word %h before the marker of its step", fft_data));
       return;
     end
+    fft_edge[n] = cycle + 1;
     if (fft_data !== words[fft_word] || fft_last !== last) begin
       fail($sformatf("step %0d tile %0d word %0d (x %0d y %0d z %0d): got %h last %b, expected %h last %b",
                      fft_word / NODE_WORDS, n / 512, n % 512, (n >> 6) & 7, (n >> 3) & 7, 2 * (n & 7),
@@ -1185,6 +1189,80 @@ module cmu_tb;
     run_segment(2, 0, "axi");
   endtask
 
+  // Writes at 0x005 to 0x007 are unaligned and get SLVERR. Byte 0 is strobed
+  // and the data holds both command bits, so CMD must still not act.
+  task automatic run_unaligned();
+    logic [11:0] unaligned [3] = '{12'h005, 12'h006, 12'h007};
+    start_run(seg(0, SEG_COUNT));
+    run_segment(0, 0, "unaligned");
+    if (expect_atoms == 0 || expect_errors == 0 || expect_flags == 0)
+      abort("the first segment leaves no counter or flag for a command to clear");
+
+    // write each unaligned address with both commands in its data
+    foreach (unaligned[k]) begin
+      $display("[cycle %0d] unaligned: CMD bits written at %h", cycle, unaligned[k]);
+      axi_write(unaligned[k], 32'h3, 4'h1, SLVERR);
+      if (aw_edge != w_edge)
+        fail($sformatf("write to %h: address at edge %0d and data at edge %0d, expected one edge", unaligned[k],
+                       aw_edge, w_edge));
+      wait_cycles(12);
+      check_counters($sformatf("unaligned, after the write to %h", unaligned[k]));
+      expect_read(CTRL, 32'h1);
+      expect_read(ORIGIN, seg(0, SEG_ORIGIN));
+      expect_read(MESH, seg(0, SEG_MESH));
+    end
+
+    // check that the same write at the CMD address clears both
+    $display("[cycle %0d] unaligned: CMD bits written at %h", cycle, CMD);
+    axi_write(CMD, 32'h3, 4'h1);
+    wait_cycles(12);
+    expect_clear(1'b1, 1'b1);
+    check_counters("unaligned, after the write to CMD");
+
+    // drain the atom's step
+    run_segment(1, 0, "unaligned");
+  endtask
+
+  // drain rate of an empty step with fft_ready held at 1
+  task automatic run_drain();
+    longint span;
+    start_run(seg(0, SEG_COUNT));
+    run_segment(0, 0, "drain");
+    for (int t = 0; t < 8; t++) begin
+      span = fft_edge[512 * t + 511] - fft_edge[512 * t] + 1;
+      if (t < 7)
+        $display("[cycle %0d] drain: tile %0d from edge %0d over %0d cycles, %0d idle cycles after it", cycle, t,
+                 fft_edge[512 * t], span, fft_edge[512 * t + 512] - fft_edge[512 * t + 511] - 1);
+      else
+        $display("[cycle %0d] drain: tile %0d from edge %0d over %0d cycles", cycle, t, fft_edge[512 * t], span);
+      if (span != 512)
+        fail($sformatf("tile %0d sent its 512 words over %0d cycles with fft_ready at 1, expected 512", t, span));
+    end
+    $display("FIGURE drain_cycles %0d", fft_edge[NODE_WORDS - 1] - fft_edge[0] + 1);
+  endtask
+
+  // Import rate with every stencil inside one tile and the tiles in turn, so
+  // that the B-spline unit's one atom per two cycles sets it
+  localparam int RATE_FROM = 100;
+  localparam int RATE_TO = 500;
+
+  task automatic run_interleaved();
+    longint span;
+    start_run(seg(0, SEG_COUNT));
+    run_segment(0, 0, "interleaved");
+    if (atoms_accepted < RATE_TO)
+      abort($sformatf("%0d atoms accepted, fewer than the %0d of the window", atoms_accepted, RATE_TO));
+    span = atom_edge[RATE_TO - 1] - atom_edge[RATE_FROM - 1];
+    $display("[cycle %0d] interleaved: atoms %0d to %0d accepted at edges %0d to %0d, %0d cycles", cycle,
+             RATE_FROM, RATE_TO, atom_edge[RATE_FROM - 1], atom_edge[RATE_TO - 1], span);
+    $display("[cycle %0d] interleaved: %0d atoms accepted in %0d cycles", cycle, atoms_accepted,
+             last_atom_cycle - first_atom_cycle + 1);
+    $display("FIGURE interleaved_atoms_per_kcycle %0d", longint'(RATE_TO - RATE_FROM) * 1000 / span);
+    if (span != 2 * (RATE_TO - RATE_FROM))
+      fail($sformatf("atoms %0d to %0d accepted over %0d cycles, expected %0d at one atom per two cycles",
+                     RATE_FROM, RATE_TO, span, 2 * (RATE_TO - RATE_FROM)));
+  endtask
+
   // main
 
   initial begin
@@ -1210,6 +1288,9 @@ module cmu_tb;
       "axi": run_axi();
       "overflow": run_overflow();
       "wrap": run_wrap();
+      "unaligned": run_unaligned();
+      "drain": run_drain();
+      "interleaved": run_interleaved();
       default: abort($sformatf("no run named %s", test));
     endcase
     if (fft_word != info[1] * NODE_WORDS)
