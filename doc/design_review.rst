@@ -41,7 +41,8 @@ the test or run that covers the fault and whether it has run.
        overwritten when ``fft_ready`` fell.
      - high
      - An output FIFO at the west edge, and credits from it to the
-       collector. Its 16 words cover the credit round trip.
+       collector. Its 17 words cover the longest credit round trip, that
+       of tile 7 (Credit loops in the specification).
      - Bench run ``backpressure``: ``fft_ready`` low for 1, 2, 7 and 20
        cycles at random points of the drain.
    * - DR-4
@@ -148,7 +149,7 @@ the test or run that covers the fault and whether it has run.
        and +94.6 ps in runs/tile-08, and +49.8 ps and +89.8 ps on the
        frozen RTL in runs/tile-09, whose whole tile meets 869 ps with
        +28.8 ps of setup. runs/tile-10 rebuilt it with the same figures,
-       and its ECO stage (runs/eco-tile-02) needed no repair at 869.6 ps.
+       and its ECO stage (runs/eco-tile-02) needed no repair.
    * - R2-1
      - Both limits files accept 2.5% of drop, so a tile at 1.0% and a
        top at 2.0% each pass while the cells see 3.0%. A grid that just
@@ -185,9 +186,10 @@ the test or run that covers the fault and whether it has run.
        the ``aclk`` toggle, so a command that nobody wrote executed,
        and the ``aclk`` registers kept their settings.
      - medium
-     - The internal reset lasts four ``clk`` cycles after ``rst_n`` is
-       sampled high, so it covers two ``aclk`` edges, and both domains
-       and all tiles are reset together.
+     - The shared logic stays in reset for five ``clk`` edges after
+       ``rst_n`` rises (Reset in the interface specification), so the
+       reset covers at least two ``aclk`` edges, and both domains and
+       all tiles are reset together.
      - Bench run ``reset``: a one-cycle pulse of ``rst_n`` after an odd
        number of commands, then every register read back at its reset
        value.

@@ -24,7 +24,8 @@ Every port of ``cmu`` is synchronous to ``clk`` unless the table says
      - in
      - 1
      -
-     - Core clock, 1.10 GHz (909 ps)
+     - Core clock, 1.10 GHz (909 ps), or 1.15 GHz (869.5 ps) in the ECO
+       revision
    * - ``aclk``
      - in
      - 1
@@ -136,9 +137,10 @@ Every port of ``cmu`` is synchronous to ``clk`` unless the table says
      - ``clk``, ``aclk``
      - Scan chains (see Scan)
 
-The AXI4-Lite ports carry no ``prot`` signals. The slave ignores nothing
-else of the protocol: address and data channels are independent, and
-either may come first.
+The AXI4-Lite ports carry no ``prot`` signals. Otherwise the slave
+follows the whole protocol. The address and data channels are
+independent, and either may come first. The read channel never waits for
+the write channel, nor the reverse.
 
 Tile ports
 ----------
@@ -205,6 +207,11 @@ registered next to its pin and every output comes from a register.
      - in, out
      - 4, 4
      - The tile's scan chains
+
+Every output but ``drn_data`` and ``scan_out`` is 0 from the ``clk`` edge
+after the first edge that samples ``rst_n`` low, until the reset ends.
+``sts_ready`` rises at the 65th ``clk`` edge after the first edge that
+samples ``rst_n`` high.
 
 The tile has one parameter, ``LANES``, the number of stencil points that
 it multiplies and accumulates each cycle, from 4 to 8. The top passes no
@@ -335,6 +342,10 @@ Dispatch word
      - ``marker``
      - 1 for the end-of-step marker, whose other bits are 0
 
+The tile takes any field values in the ranges of Weights (``qwx`` from
+-1365 to 1365, ``wy`` and ``wz`` from 0 to 2731), whether or not the
+weights of an axis sum to 4096.
+
 Lane value and accumulation
 ---------------------------
 
@@ -387,7 +398,9 @@ with eight dispatch credits for each tile (the depth of its atom FIFO),
 spends one for each word sent, and gets one back for each ``dsp_credit``
 pulse. The drain collector sends ``drn_credit`` pulses only to the tile
 that it is draining, exactly 512 for each step, and the tile sends one
-word for each credit.
+word for each credit. A tile counts ``drn_credit`` pulses from the first
+``clk`` edge at which its ``rst_n`` is high, also before the step's marker
+arrives, and holds up to 512 outstanding.
 
 Step sequence
 -------------
@@ -403,7 +416,9 @@ Step sequence
    * - Clear
      - Each tile writes zero to every word of its eight banks (64
        cycles) and then raises ``sts_ready``. ``STATUS.READY`` rises
-       when all eight have. No beat is accepted until then.
+       when all eight have. No beat is accepted until then. With
+       ``CTRL.ENABLE`` already 1, the first beat can be accepted at the
+       79th ``clk`` edge after L (see Reset).
    * - Accumulate
      - Atoms are filtered, weighted, dispatched and accumulated. Atoms
        of one step reach a tile in arrival order.
@@ -420,30 +435,33 @@ Step sequence
 
 A step's mesh contains exactly the atoms that arrived before its marker.
 You can send the next step's atoms right behind the marker. The drain
-runs at one word per cycle while ``fft_ready`` is 1, with a gap of a few
-cycles between tiles.
+runs at one word per cycle while ``fft_ready`` is 1, with at most 14 idle
+cycles between the last word of one tile and the first word of the next.
 
 Reset
 -----
 
 ``rst_n`` is synchronous to ``clk`` and is sampled by a register at the
 pin. It resets both the ``clk`` and the ``aclk`` domain and every tile.
-There is no reset of one domain alone. The internal reset stays asserted
-while ``rst_n`` is sampled low and for four more ``clk`` cycles, so it
-always covers at least two ``aclk`` edges, and a pulse one cycle long
-resets everything. The tiles get the internal reset through registers.
+There is no reset of one domain alone. With L the last ``clk`` edge at
+which ``rst_n`` is low, the shared logic is in reset at every ``clk`` edge
+up to L + 6, and the AXI readies are 1 from the first ``aclk`` edge after
+L + 6. The reset therefore always covers at least two ``aclk`` edges, and
+a pulse one cycle long resets everything. The tiles get the reset through
+registers and leave it later than the shared logic.
 
 Call E the first ``clk`` edge at which ``rst_n`` is low. A transfer on
-a port at the first edge of the port's clock at or after E may still
-complete, and is then lost. From that edge until the internal reset
-ends, ``rtr_ready``, ``axil_awready``, ``axil_wready`` and
-``axil_arready`` are 0, and ``fft_valid``, ``axil_bvalid`` and
-``axil_rvalid`` fall to 0 within five ``clk`` edges. The AXI readies rise
-again at the first ``aclk`` edge after the internal reset ends. The router link accepts beats once the clear is done
-and ``CTRL.ENABLE`` is 1. A reset in the middle of a step loses that
-step: the queue, FIFOs, pipelines and banks start empty and zero, and
-the FFT link sends no further word of that step. Every register returns
-to its reset value.
+the router link or the AXI4-Lite port at the first edge of the port's
+clock at or after E may still complete, and is then lost. At every later
+edge of that clock up to L + 6, ``rtr_ready``, ``axil_awready``,
+``axil_wready`` and ``axil_arready`` are 0, and ``axil_bvalid`` and
+``axil_rvalid`` fall to 0 within five ``clk`` edges of the first ``aclk``
+edge at or after E. On the FFT link, words can still move at E,
+E + 1 and E + 2, and ``fft_valid`` is 0 from E + 3. These words belong to
+the lost step. The router link accepts beats once the clear is done and
+``CTRL.ENABLE`` is 1. A reset in the middle of a step loses that step,
+because the queue, FIFOs, pipelines and banks start empty and zero. Every
+register returns to its reset value.
 
 Registers
 ---------
@@ -452,7 +470,8 @@ The register file is an AXI4-Lite slave on ``aclk`` with 32-bit
 registers at word addresses. Counters are 32 bits, count in the ``clk``
 domain and wrap. A read of an address outside this table, or of an
 unaligned address, returns 0 with ``SLVERR``. A write there is ignored
-with ``SLVERR``. A write to a read-only register is ignored with
+with ``SLVERR``, so an unaligned write within ``CMD`` (0x005 to 0x007)
+acts on nothing. A write to a read-only register is ignored with
 ``OKAY``. Byte strobes apply to the read-write registers and to ``CMD``,
 whose bits act only when ``axil_wstrb[0]`` is 1. Bits that the table does
 not name read 0 and ignore writes. The aclk edge of a write is the edge
@@ -481,9 +500,10 @@ of the later of its address and data handshakes.
      - ``STATUS``
      - R
      - 0x0
-     - bit 0 ``READY``: reset and clear done. bit 1 ``DRAINING``: the
-       first word of a step has moved on the FFT link and its last word
-       has not.
+     - bit 0 ``READY``: reset and clear done. bit 1 ``DRAINING``: a
+       read returns 1 when, at its address handshake, the first word of
+       a step has moved on the FFT link at an earlier ``clk`` edge and
+       the step's last word has not.
    * - 0x00C
      - ``FLAGS``
      - R
@@ -552,18 +572,24 @@ Where requests meet
        edge. Atoms already past the filter keep their tiles and bases.
        Change them between steps.
    * - AXI write to ``CTRL.ENABLE`` during a step
-     - A beat can still be accepted at the first three ``clk`` edges
-       after the write's ``aclk`` edge, and at none after them. Beats
-       already in the queue go on.
+     - After a write of 0, a beat can still be accepted at the first
+       three ``clk`` edges after the write's ``aclk`` edge, and at none
+       after them. Beats already in the queue go on. After a write of 1,
+       a waiting beat can be accepted from the fourth ``clk`` edge after
+       the write's ``aclk`` edge.
    * - ``CMD.CLEAR_COUNTERS`` while a counter increments
-     - The counter is zero after the command's ``clk`` cycle, and events
-       of later cycles count from zero. An event in the same cycle is
-       lost.
+     - The command acts at the fourth ``clk`` edge after the write's
+       ``aclk`` edge, on every counter at once. Each counter is zero
+       after that edge and counts later events from zero. An event at
+       that edge is lost. A beat changes its counter and flag four
+       ``clk`` edges after it is accepted, or later if it waits in the
+       import queue.
    * - ``CMD.CLEAR_FLAGS`` while a flag is set
-     - The same: a flag set in the command's ``clk`` cycle is cleared.
-   * - AXI read and write in the same ``aclk`` cycle
-     - Independent. A read that is accepted in the same cycle as a write
-       to the same register returns the old value.
+     - The same. A flag set at the command's edge is cleared.
+   * - AXI read of a register that a write changes
+     - A read accepted at the write's ``aclk`` edge or at the next
+       ``aclk`` edge returns the old value, and one accepted later
+       returns the new value.
    * - ``rst_n`` low during a step or an AXI transfer
      - The step is lost, an unfinished AXI transfer is dropped without a
        response, and the link outputs fall to 0 for the reset.

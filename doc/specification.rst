@@ -49,9 +49,9 @@ on the FFT link.
    * - Dispatcher and spine
      - top
      - 1 atom per cycle
-     - Credit counter for each tile. An atom leaves only when every
-       tile in its mask has a credit. The spine is a chain of registers
-       in the channel.
+     - A 7-entry dispatch queue, and a credit counter for each tile. An
+       atom leaves only when every tile in its mask has a credit. The
+       spine is a chain of registers in the channel.
    * - Atom FIFO
      - tile
      - 1 atom per cycle in
@@ -76,9 +76,9 @@ on the FFT link.
    * - Drain collector
      - top
      - 1 word per cycle
-     - Tiles in index order onto a registered chain to a 16-word output
+     - Tiles in index order onto a registered chain to a 17-word output
        FIFO at the west edge, against credits from that FIFO. The FIFO
-       is a 14-word queue and a two-word output slice; ``fft_ready``
+       is a 15-word queue and a two-word output slice. ``fft_ready``
        reaches only the slice, and the queue pops on the slice's
        registered ready.
    * - Register file
@@ -194,11 +194,12 @@ Clocks, reset and modes
      - ``shift``
    * - ``clk``
      - ``clk``
-     - 0.909 ns (1.10 GHz), 0.869 ns after the ECO
+     - 0.909 ns (1.10 GHz), 0.8695 ns (1.15 GHz) after the ECO
      - 10 ns
    * - ``aclk``
      - ``aclk``
-     - 1.818 ns, from the same source with rising edges aligned
+     - Twice the ``clk`` period (1.818 ns, 1.739 ns after the ECO), from
+       the same source with rising edges aligned
      - 10 ns
 
 The two clocks are timed as related clocks with no exception. A command
@@ -214,8 +215,11 @@ the wrapper ``cmu_clock_gate``.
 reset. Its behaviour is in the interface specification. The core's reset
 is registered once for the shared logic, once for each tile and once for
 each stage in the channel and the north band (the link stages, the return
-stage, the drain stages and the output FIFO). All copies load the same
-release in the same cycle, so every unit leaves reset on the same edge.
+stage, the drain stages and the output FIFO). All copies load the
+release in the same cycle. Each tile's copy then passes its link stages
+(none for tiles 2 and 5, one for tiles 1, 4 and 6, two for tiles 0, 3
+and 7) and the tile's pin register, so the tiles leave reset one to three
+cycles after the shared logic.
 
 Levels
 ------
@@ -258,6 +262,63 @@ therefore uses ``LANES = 5``, the estimate for the tile is corrected to
 the count of the synthesis at 5 lanes (runs/tile-05), and the workload
 reaches 374 atoms per 1,000 cycles, 7% above the target. At 8 lanes the
 same workload reaches 501, the B-spline unit's limit.
+
+Credit loops
+------------
+
+Every credit loop of the top holds at least as many credits as its round
+trip carries at the loop's full rate. The round trip runs from a credit's
+issue to the first cycle at which the same credit can be issued again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Credits
+     - Round trip
+     - Full rate
+     - Credits needed
+   * - B-spline unit to the dispatch queue
+     - 7 (``DISPATCH_DEPTH``)
+     - 13 cycles
+     - 1 atom per 2 cycles
+     - 7
+   * - Dispatcher to the atom FIFO of tile 2 or 5
+     - 8 (``ATOM_FIFO_DEPTH``)
+     - 5 cycles
+     - 1 atom per 2 cycles
+     - 3
+   * - Dispatcher to the atom FIFO of tile 1, 4 or 6
+     - 8
+     - 7 cycles
+     - 1 atom per 2 cycles
+     - 4
+   * - Dispatcher to the atom FIFO of tile 0, 3 or 7
+     - 8
+     - 9 cycles
+     - 1 atom per 2 cycles
+     - 5
+   * - Drain collector to the output FIFO, tiles 0 to 5
+     - 17 (``OUTPUT_DEPTH``)
+     - 14 cycles
+     - 1 word per cycle
+     - 14
+   * - Drain collector to the output FIFO, tile 6
+     - 17
+     - 16 cycles
+     - 1 word per cycle
+     - 16
+   * - Drain collector to the output FIFO, tile 7
+     - 17
+     - 17 cycles
+     - 1 word per cycle
+     - 17
+
+The dispatch round trips differ by the tiles' link stages (Clocks, reset
+and modes), and the dispatcher sends a tile at most the B-spline unit's
+rate. The drain round trip of tile 7 passes two link stages each way and
+the east, corner, two west and band stages, which sets the output FIFO's
+17 words.
 
 Size
 ----
@@ -400,21 +461,23 @@ Timing budgets
      - Registered at the pin, 40% of the period inside the tile
 
 Every budget includes the 25 ps setup uncertainty and derates of 5% on
-cells and nets. Hold has 8 ps of uncertainty. The A stage at 869 ps has
-844 ps after uncertainty, less 240 ps of macro and 36 ps of setup, less
-derates. The raise to 1.15 GHz takes about 40 ps from every path, and the
-ECO may touch only 5% of each level's instances, so the 1.10 GHz closure
-repairs setup with a margin and leaves few endpoints within 40 ps of
-zero. The SLVT limit of 32% of cells at each level bounds how much of
+cells and nets. Hold has 8 ps of uncertainty. Paths between ``clk`` and
+``aclk`` carry 75 ps of setup and 58 ps of hold uncertainty instead,
+which covers up to 50 ps of skew between the two clocks at the pins in
+either direction. The A stage at 869 ps has 844 ps after uncertainty,
+less 240 ps of macro and 36 ps of setup, less derates. The raise to
+1.15 GHz takes about 40 ps from every path, and the ECO may touch only
+5% of each level's instances, so the 1.10 GHz closure repairs setup with
+a margin and leaves few endpoints within 40 ps of zero. The SLVT limit of 32% of cells at each level bounds how much of
 that margin can come from the threshold voltage.
 
 RTL changes and the freeze
 --------------------------
 
-The RTL is frozen at commit ``c8f92bf``. The first full pass of both
-levels called for the changes below, each by a line of a placement,
-global-route, final or sign-off report. The last three are made together
-in the freeze commit.
+The tile's RTL is frozen at commit ``c8f92bf`` and the top's at
+``6fd5983``. The first full pass of both levels called for the changes
+below, each by a line of a placement, global-route, final or sign-off
+report. The last three are made together in commit ``c8f92bf``.
 
 .. list-table::
    :header-rows: 1
@@ -462,10 +525,8 @@ in the freeze commit.
        the FIFO read pointers with generated names
      - ``c8f92bf``
 
-The band stage adds one cycle between the drain chain and the output
-FIFO. The drain credits count the FIFO's space, so a word in the band
-stage already holds its place, and the workload's throughput is
-unchanged at 373 atoms per kcycle.
+The band stage is one cycle of the drain's credit round trip (Credit
+loops), which the output FIFO's 17 credits cover.
 
 After the freeze an RTL change needs a reason from a report, a review or
 a failing test, named in its commit. The outlines and pins are fixed

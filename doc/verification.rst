@@ -74,9 +74,9 @@ no earlier than four cycles after the write's ``aclk`` edge, the time that
 the specification allows for the new value to take effect.
 
 In the reset checks below, E is the first ``clk`` edge with ``rst_n`` low,
-H is the first edge with ``rst_n`` high again, and the internal reset ends
-at H + 4. Counted from the start of the run, the ``aclk`` edges are the
-odd ``clk`` edges.
+L the last, and H = L + 1 the first edge with ``rst_n`` high again. The
+shared logic is in reset at every edge up to L + 6. Counted from the start
+of the run, the ``aclk`` edges are the odd ``clk`` edges.
 
 Every run checks the following, whatever else it does:
 
@@ -97,10 +97,11 @@ Every run checks the following, whatever else it does:
   after E. The transfer is then lost, so the bench expects no response
   and offers it again after the reset. ``axil_awready``, ``axil_wready``
   and ``axil_arready`` must be 0 at every later ``aclk`` edge up to the
-  first one after H + 4, and must all be 1 just after that edge
-- ``fft_valid`` must be 0 from five edges after E, and ``axil_bvalid`` and
+  first one after L + 6, and must all be 1 just after that edge
+- an FFT word may still move at E, E + 1 and E + 2, and belongs to the
+  lost step. ``fft_valid`` must be 0 from E + 3, and ``axil_bvalid`` and
   ``axil_rvalid`` from five edges after the first ``aclk`` edge at or
-  after E, until H + 4
+  after E, up to L + 6
 - the AXI4-Lite responses: no ``bvalid`` or ``rvalid`` without a transfer
   outstanding, and a response held while ``bready`` or ``rready`` is low
 
@@ -321,9 +322,9 @@ bench reads every word address from 0x000 to 0x030, waits for
 The empty step must then drain 4,096 words of zero with ``fft_last`` on
 the last.
 
-From the fourth edge after ``rst_n`` rises, where the internal reset ends,
-the bench samples every output three quarters of a period after each
-``clk`` edge until the run ends. A control output that is X or Z at any
+From the fourth edge after ``rst_n`` rises, while the shared logic is
+still in reset, the bench samples every output three quarters of a period
+after each ``clk`` edge until the run ends. A control output that is X or Z at any
 sample fails the run. The control outputs are ``rtr_ready``,
 ``fft_valid``, ``fft_last``, the AXI readies and valids, ``axil_bresp``,
 ``axil_rresp`` and ``scan_out``. ``fft_data`` and ``axil_rdata`` may be X
@@ -342,8 +343,8 @@ and are judged in order once all have ended. A run passes when its log holds ``F
 script exits with 1 on any failure. To check another copy of the RTL,
 give its folder with ``scripts/fourstate.sh --rtl DIR --out DIR``.
 
-Every output was known from the end of the internal reset in all three
-runs, over about 4,320 samples each.
+Every output was known from the fourth edge after ``rst_n`` rose in all
+three runs, over about 4,320 samples each.
 
 .. list-table::
    :header-rows: 1
