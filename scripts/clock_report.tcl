@@ -264,6 +264,40 @@ if {$design eq "cmu"} {
     puts [format "clock_report: clk later than aclk by %.1f ps at the %s corner" \
       [expr {[dict get $means "clk registers crossing" $corner] - [dict get $means "aclk registers" $corner]}] $corner]
   }
+
+  # Find the skew between clk and aclk at the pins that the timing covers.
+  # The constraints charge the same inter-clock uncertainty, the planned
+  # skew, to setup and hold both ways, so a late aclk may take up to that
+  # skew plus the worst slack of the checks that it hurts: hold from clk to
+  # aclk and setup from aclk to clk. An early aclk hurts the other two.
+  if {![info exists ::clk_aclk_skew]} {
+    fail "the constraints set no clk_aclk_skew"
+  }
+  puts ""
+  puts "clock_report: worst slack (ps) between clk and aclk, with $::clk_aclk_skew ps of skew charged"
+  puts [format "%-14s %-6s %7s %9s" from:to check corner slack]
+  foreach {from to} {clk aclk aclk clk} {
+    foreach {check delay} {setup max hold min} {
+      set worst 1e9
+      foreach corner $corners {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+          -corner $corner -group_path_count 1]
+        if {![llength $paths]} {
+          fail "no $check path from $from to $to at the $corner corner"
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        puts [format "%-14s %-6s %7s %9.1f" $from:$to $check $corner $slack]
+        set worst [expr {min($worst, $slack)}]
+      }
+      set slacks($from:$to:$check) $worst
+    }
+  }
+  set late [expr {$::clk_aclk_skew + min($slacks(clk:aclk:hold), $slacks(aclk:clk:setup))}]
+  set early [expr {$::clk_aclk_skew + min($slacks(clk:aclk:setup), $slacks(aclk:clk:hold))}]
+  puts [format "clock_report: skew at the pins covered: aclk up to %.1f ps later than clk, up to %.1f ps earlier" $late $early]
+  if {$late < 0 || $early < 0} {
+    fail "the timing covers no skew between clk and aclk"
+  }
 }
 
 puts ""
