@@ -64,7 +64,10 @@
       "+test=reset",
       "+test=axi",
       "+test=overflow",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=unaligned",
+      "+test=drain",
+      "+test=interleaved"
     ]
   },
   "spec": "doc/specification.rst",

@@ -76,7 +76,8 @@ the specification allows for the new value to take effect.
 In the reset checks below, E is the first ``clk`` edge with ``rst_n`` low,
 L the last, and H = L + 1 the first edge with ``rst_n`` high again. The
 shared logic is in reset at every edge up to L + 6. Counted from the start
-of the run, the ``aclk`` edges are the odd ``clk`` edges.
+of the run, the ``aclk`` edges are the odd ``clk`` edges. An output is
+judged at an edge by the value that the edge samples.
 
 Every run checks the following, whatever else it does:
 
@@ -89,26 +90,31 @@ Every run checks the following, whatever else it does:
   not name must read 0
 - in the first cycle with ``rst_n`` high after every reset, an AXI access
   and a router beat are offered. ``STATUS.READY`` must then read 0, and
-  the beat must be accepted only after ``CTRL.ENABLE`` is written and at
-  least 64 cycles after the reset
+  the beat must be accepted only after ``CTRL.ENABLE`` is written
 - a router beat may still be accepted at E, and ``rtr_ready`` must be 0
-  at every edge from E + 1 to H + 64
+  at every edge from E + 1 to L + 78, because the interface specification
+  (Step sequence) allows the first beat at L + 79
 - an AXI handshake may still complete at the first ``aclk`` edge at or
   after E. The transfer is then lost, so the bench expects no response
   and offers it again after the reset. ``axil_awready``, ``axil_wready``
   and ``axil_arready`` must be 0 at every later ``aclk`` edge up to the
   first one after L + 6, and must all be 1 just after that edge
-- an FFT word may still move at E, E + 1 and E + 2, and belongs to the
-  lost step. ``fft_valid`` must be 0 from E + 3, and ``axil_bvalid`` and
-  ``axil_rvalid`` from five edges after the first ``aclk`` edge at or
-  after E, up to L + 6
+- an FFT word may still move at E, E + 1 and E + 2. It is compared with
+  the model as the next word of the lost step, and a stalled word must be
+  held up to E + 2 as at any other edge. ``fft_valid`` must be 0 from
+  E + 3 up to L + 6, and ``axil_bvalid`` and ``axil_rvalid`` from five
+  edges after the first ``aclk`` edge at or after E up to L + 6
 - the AXI4-Lite responses: no ``bvalid`` or ``rvalid`` without a transfer
   outstanding, and a response held while ``bready`` or ``rready`` is low
+- in a reset, the checks of the FFT link pause from E + 3 and those of
+  the AXI4-Lite responses from E, and both resume at L + 7
 
-Outputs are not judged before the first reset has acted, because a
-netlist starts from random state. A run passes when its last line is
-``BENCH PASS``. Any failed check prints ``ERROR`` with the cycle, and the
-run ends with ``BENCH FAIL``. A watchdog ends a run after 300,000 cycles.
+The first reset holds ``rst_n`` low from time 0, so its E is edge 1, and
+it is judged like any other, except that FFT words at its edges 1 to 3
+are not compared, because a netlist starts from random state. A run
+passes when its last line is ``BENCH PASS``. Any failed check prints
+``ERROR`` with the cycle, and the run ends with ``BENCH FAIL``. A
+watchdog ends a run after 300,000 cycles.
 
 Runs
 ----
@@ -150,7 +156,7 @@ DR-1 at gate level, where the banks start random or all ones.
        7 and 20 cycles at 16 random words and at words 0, 511, 512, 2048
        and 4095. In the second it is low at random in half the cycles.
      - DR-3
-     - 15,400
+     - 15,500
    * - ``steps``
      - Three steps back to back with ``rtr_valid`` held high. The first
        ends with the atom at (126.5, 127.5, 254.5), origin 0 and mesh
@@ -159,7 +165,7 @@ DR-1 at gate level, where the banks start random or all ones.
        tile is the last point of the stencil, so it falls in the last
        lane group for any ``LANES``. The third step is empty.
      - DR-2
-     - 14,200
+     - 14,300
    * - ``reset``
      - A reset of eight cycles while a step streams in, with an AXI read
        and write open, then a clean step. A one-cycle pulse of ``rst_n``
@@ -203,9 +209,35 @@ DR-1 at gate level, where the banks start random or all ones.
        straddles the wrap, with range errors.
      - filter
      - 16,400
+   * - ``unaligned``
+     - An atom and a beat of bad type set ``ATOMS``, ``ERRORS`` and
+       ``FLAGS.BAD_TYPE``. A write of both command bits with
+       ``axil_wstrb[0]`` at 1 to each of 0x005, 0x006 and 0x007 must get
+       ``SLVERR`` and leave the counters, ``FLAGS``, ``CTRL``, ``ORIGIN``
+       and ``MESH`` unchanged. The same write to ``CMD`` must then clear
+       the counters and ``FLAGS``.
+     - registers
+     - 5,600
+   * - ``drain``
+     - One empty step on an idle node, drained with ``fft_ready`` held
+       at 1. Each tile's 512 words must move in 512 consecutive cycles,
+       with at most 14 idle cycles between the last word of one tile and
+       the first of the next (interface specification, Step sequence).
+       The RTL drains the step in 4,178 cycles, with gaps of 11, 11, 11,
+       11, 11, 13 and 14 cycles.
+     - credit loops
+     - 4,400
+   * - ``interleaved``
+     - 600 atoms, each with its stencil inside one tile, sent to the
+       tiles in turn with ``rtr_valid`` held high. Atoms 100 to 500 must
+       be accepted in exactly 800 cycles, the B-spline unit's rate of one
+       atom per two cycles. The RTL meets it, at 500 atoms per 1,000
+       cycles.
+     - credit loops
+     - 5,600
 
 The cycle counts are those of the RTL at 5 lanes, the design's setting.
-The nine runs take about 8 s together in an RTL simulation with
+The twelve runs take about 5 s together in an RTL simulation with
 Verilator.
 
 The design review's DR-9 check is an assertion in ``cmu_tile``, beside
@@ -282,6 +314,14 @@ Figures
    * - ``sorted_atoms_per_kcycle``
      - ``sorted``
      - The same for atoms sorted by space, reported only
+   * - ``drain_cycles``
+     - ``drain``
+     - Cycles from the first to the last word of the step, both
+       included, reported only
+   * - ``interleaved_atoms_per_kcycle``
+     - ``interleaved``
+     - 400 atoms times 1,000, divided by the cycles between the 100th
+       and the 500th accepted atom
    * - ``window_start_ns``, ``window_end_ns``
      - ``workload``
      - The times of the first and last accepted atom, the window for

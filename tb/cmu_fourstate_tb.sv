@@ -336,7 +336,9 @@ module cmu_fourstate_tb;
     rst_n = 1'b1;
     reset_high = reset_edge + reset_cycles;
 
-    // The internal reset ends four edges after the first edge with rst_n high.
+    // Check from H + 4, with H the first edge with rst_n high. The shared
+    // logic stays in reset up to H + 5 (L + 6), so every output must be
+    // known while it is still in reset.
     check_from = reset_high + 4;
     $display("[edge %0d] rst_n high, checking every output from edge %0d", reset_high, check_from);
 

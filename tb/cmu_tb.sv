@@ -176,82 +176,103 @@ module cmu_tb;
   end
 
   // Reset control and checks. rst_n is low for edges rst_from to rst_until - 1.
+  // It is also low from time 0, so the first reset begins at edge 1, ahead of
+  // the first sample.
 
   longint rst_from = 1;
   longint rst_until = 17;
-  bit in_reset = 1'b0;
-  bit reset_pending = 1'b0;
+  bit in_reset = 1'b1;
+  bit reset_pending = 1'b1;
   bit armed = 1'b0;
-  longint reset_low_edge = 0;
-  longint reset_high_edge = 0;
+  bit lost_words_judged = 1'b0;
+  longint reset_first_edge = 1;
+  longint reset_last_edge = 0;
 
   function automatic void drive_reset();
     rst_n = !((cycle + 1) >= rst_from && (cycle + 1) < rst_until);
   endfunction
 
-  // Reset windows. E is the first edge with rst_n low and H the first with it
-  // high again. The internal reset ends at H + 4, and aclk rises at odd edges.
-  // A transfer at the first edge of its port's clock at or after E may still
-  // complete and is lost.
+  // Reset windows. E and L are the first and last edges with rst_n low, A is
+  // the first aclk edge at or after E, and R the first aclk edge after L + 6.
+  // aclk rises at odd edges. A transfer at E on the router link, or at A on
+  // AXI4-Lite, may still complete and is lost.
+  localparam int FFT_STOP = 3;
+  localparam int AXI_VALID_STOP = 5;
+  localparam int RESET_RELEASE = 6;
+  localparam int FIRST_BEAT = 79;
+
   function automatic longint axi_lost_edge();
-    return reset_low_edge | 1;
+    return reset_first_edge | 1;
   endfunction
 
   function automatic longint axi_rise_edge();
-    return (reset_high_edge + 5) | 1;
+    return (reset_last_edge + RESET_RELEASE + 1) | 1;
   endfunction
 
-  function automatic bit quiet(longint from_edge);
-    return armed && cycle >= from_edge + 5 && (in_reset || cycle <= reset_high_edge + 4);
+  // edge from first to last, where last is open while rst_n is low
+  function automatic bit in_window(longint edge_number, longint first, longint last);
+    return edge_number >= first && (in_reset || edge_number <= last);
   endfunction
 
-  // edge from first on, while rst_n is low or up to H + extra
-  function automatic bit blocked(longint edge_number, longint first, int extra);
-    return armed && edge_number >= first && (in_reset || edge_number <= reset_high_edge + longint'(extra));
+  // shared logic out of reset at this edge
+  function automatic bit released(longint edge_number);
+    return !in_reset && edge_number > reset_last_edge + RESET_RELEASE;
   endfunction
 
-  // no AXI handshake after the lost edge until the readies rise again
+  // no AXI handshake after A up to R
   function automatic bit axi_blocked(longint edge_number);
-    return blocked(edge_number, axi_lost_edge() + 1, int'(axi_rise_edge() - reset_high_edge));
+    return in_window(edge_number, axi_lost_edge() + 1, axi_rise_edge());
   endfunction
 
   // handshakes that the reset loses or forbids, ignored so that the transfer is offered again
   function automatic bit axi_lost(longint edge_number);
-    return blocked(edge_number, axi_lost_edge(), int'(axi_rise_edge() - reset_high_edge));
+    return in_window(edge_number, axi_lost_edge(), axi_rise_edge());
   endfunction
 
-  // no router beat from the edge after E until 64 cycles after the reset
+  // no router beat from E + 1 up to the edge before L + 79
   function automatic bit router_blocked();
-    return blocked(cycle + 1, reset_low_edge + 1, 64);
+    return in_window(cycle + 1, reset_first_edge + 1, reset_last_edge + FIRST_BEAT - 1);
   endfunction
 
   function automatic void sample_reset(bit axi_phase);
+    longint edge_number = cycle + 1;
+
+    // record E and L
     if (!rst_n && !in_reset) begin
       in_reset = 1'b1;
       reset_pending = 1'b1;
-      reset_low_edge = cycle + 1;
+      lost_words_judged = armed;
+      reset_first_edge = edge_number;
     end
     if (rst_n && in_reset) begin
       in_reset = 1'b0;
-      reset_high_edge = cycle + 1;
+      reset_last_edge = cycle;
     end
-    if (reset_pending && cycle >= reset_low_edge + 5) begin
+
+    // close the lost step once the FFT link has stopped
+    if (reset_pending && edge_number >= reset_first_edge + FFT_STOP) begin
       reset_pending = 1'b0;
       armed = 1'b1;
       reset_lost_steps();
     end
-    if (quiet(reset_low_edge) && fft_valid)
-      fail("fft_valid not 0 in reset");
-    if (quiet(axi_lost_edge()) && (axil_bvalid || axil_rvalid))
-      fail($sformatf("AXI valid not 0 in reset: bvalid %b rvalid %b", axil_bvalid, axil_rvalid));
-    if (axi_phase && axi_blocked(cycle + 1) && (axil_awready || axil_wready || axil_arready))
+
+    // check the outputs that the reset holds
+    if (in_window(edge_number, reset_first_edge + FFT_STOP, reset_last_edge + RESET_RELEASE) && fft_valid)
+      fail($sformatf("fft_valid at edge %0d (E + %0d) in the reset from edge %0d", edge_number,
+                     edge_number - reset_first_edge, reset_first_edge));
+    if (in_window(edge_number, axi_lost_edge() + AXI_VALID_STOP, reset_last_edge + RESET_RELEASE) &&
+        (axil_bvalid || axil_rvalid))
+      fail($sformatf("AXI valid at edge %0d (A + %0d) in the reset from edge %0d: bvalid %b rvalid %b",
+                     edge_number, edge_number - axi_lost_edge(), reset_first_edge, axil_bvalid, axil_rvalid));
+    if (axi_phase && axi_blocked(edge_number) && (axil_awready || axil_wready || axil_arready))
       fail($sformatf("AXI ready at edge %0d, after the lost edge %0d, before the rise at %0d: aw %b w %b ar %b",
-                     cycle + 1, axi_lost_edge(), axi_rise_edge(), axil_awready, axil_wready, axil_arready));
-    if (armed && !in_reset && cycle == axi_rise_edge() && !(axil_awready && axil_wready && axil_arready))
+                     edge_number, axi_lost_edge(), axi_rise_edge(), axil_awready, axil_wready, axil_arready));
+    if (!in_reset && cycle == axi_rise_edge() && !(axil_awready && axil_wready && axil_arready))
       fail($sformatf("AXI readies did not rise at edge %0d after the reset: awready %b wready %b arready %b",
                      cycle, axil_awready, axil_wready, axil_arready));
     if (router_blocked() && rtr_ready)
-      fail("rtr_ready in reset or before the 64-cycle clear after it");
+      fail($sformatf("rtr_ready at edge %0d, before L + %0d, in or after the reset from edge %0d", edge_number,
+                     FIRST_BEAT, reset_first_edge));
   endfunction
 
   // router link
@@ -358,8 +379,10 @@ module cmu_tb;
     fft_word++;
   endfunction
 
+  // Judge the link as usual up to E + 2 of a reset, where words of the lost
+  // step can still move, and again once the shared logic is released.
   function automatic void sample_fft();
-    bit checked = armed && !in_reset && cycle > reset_high_edge + 4;
+    bit checked = released(cycle + 1) || lost_words_judged && cycle + 1 < reset_first_edge + FFT_STOP;
     if (checked && fft_hold && !(fft_valid && fft_data === fft_hold_data && fft_last === fft_hold_last))
       fail("FFT word changed or withdrawn while fft_ready was low");
     if (checked && fft_valid && fft_ready)
@@ -482,7 +505,7 @@ module cmu_tb;
   function automatic void sample_axi();
     int w = write_head % QUEUE;
     int r = read_head % QUEUE;
-    bit checked = armed && !in_reset && cycle > reset_high_edge + 4;
+    bit checked = released(cycle + 1);
 
     // response rules
     if (checked && axil_bvalid && !(write_active && aw_done && w_done))
@@ -772,8 +795,8 @@ module cmu_tb;
     if (first_accept_cycle >= 0 && first_accept_cycle <= enable_edge)
       fail($sformatf("router beat accepted at edge %0d, before CTRL.ENABLE was written at edge %0d",
                      first_accept_cycle, enable_edge));
-    $display("[cycle %0d] link enabled at edge %0d after the reset at edge %0d, first beat at edge %0d", cycle,
-             enable_edge, reset_high_edge, first_accept_cycle);
+    $display("[cycle %0d] link enabled at edge %0d after the reset to edge %0d, first beat at edge %0d (L + %0d)",
+             cycle, enable_edge, reset_last_edge, first_accept_cycle, first_accept_cycle - reset_last_edge);
   endtask
 
   // Post the first accesses of a run before the initial reset ends, so that they
@@ -1224,19 +1247,28 @@ module cmu_tb;
   endtask
 
   // drain rate of an empty step with fft_ready held at 1
+  localparam int MAX_TILE_GAP = 14;
+
   task automatic run_drain();
     longint span;
+    longint gap;
     start_run(seg(0, SEG_COUNT));
     run_segment(0, 0, "drain");
     for (int t = 0; t < 8; t++) begin
       span = fft_edge[512 * t + 511] - fft_edge[512 * t] + 1;
+      gap = t < 7 ? fft_edge[512 * t + 512] - fft_edge[512 * t + 511] - 1 : 0;
       if (t < 7)
         $display("[cycle %0d] drain: tile %0d from edge %0d over %0d cycles, %0d idle cycles after it", cycle, t,
-                 fft_edge[512 * t], span, fft_edge[512 * t + 512] - fft_edge[512 * t + 511] - 1);
+                 fft_edge[512 * t], span, gap);
       else
         $display("[cycle %0d] drain: tile %0d from edge %0d over %0d cycles", cycle, t, fft_edge[512 * t], span);
+
+      // hold each tile to one word a cycle and each gap to the specification's limit
       if (span != 512)
         fail($sformatf("tile %0d sent its 512 words over %0d cycles with fft_ready at 1, expected 512", t, span));
+      if (t < 7 && gap > MAX_TILE_GAP)
+        fail($sformatf("%0d idle cycles between tiles %0d and %0d with fft_ready at 1, at most %0d", gap, t, t + 1,
+                       MAX_TILE_GAP));
     end
     $display("FIGURE drain_cycles %0d", fft_edge[NODE_WORDS - 1] - fft_edge[0] + 1);
   endtask
