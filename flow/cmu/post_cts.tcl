@@ -124,12 +124,13 @@ proc cmu_output {inst} {
 }
 
 # Mean arrival in ps of each group of registers at both corners, and of
-# all the clock's registers under the key "all"
+# all the clock's registers under the key "all". A register may belong to
+# several groups: a band branch can hold FFT port registers alone.
 proc cmu_group_means {clock groups} {
   set group_of [dict create]
   dict for {group members} $groups {
     foreach member $members {
-      dict set group_of $member $group
+      dict lappend group_of $member $group
     }
   }
   set sums [dict create]
@@ -137,7 +138,7 @@ proc cmu_group_means {clock groups} {
     set keys all
     set name [get_full_name [$pin instance]]
     if {[dict exists $group_of $name]} {
-      lappend keys [dict get $group_of $name]
+      lappend keys {*}[dict get $group_of $name]
     }
     foreach key $keys {
       foreach corner {slow fast} {
