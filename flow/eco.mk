@@ -70,22 +70,28 @@ ECO_TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=$(ECO_VARIANT) ECO_SDC=$(ECO_TOP_SDC) ECO_SCAN_SDC=$(CURDIR)/flow/cmu/cmu_scan.sdc \
   TILE_VIEWS=$(TILE_WORK)/views-$(ECO_VARIANT) TILE_GDS=$(ECO_TILE_RESULTS)/6_final.gds
 
+# A move list for the top's ECO (eco/eco_moves.tcl), none by default.
+# eco/cmu_eco_moves.tcl is the list of the ECO on top-19, bound to its
+# cell names and places; the tops built since have no use for it.
+ECO_TOP_MOVES ?=
+
 eco-top: final-top eco-views-tile
 	$(STAGE) top-eco --keys $(TOP_KEYS) --threads $(ECO_TOP_CORES) --parent top-gds --parent tile-eco-views \
-	  --in $(TOP_STAGE_IN) $(CURDIR)/eco/eco_stage.tcl $(ECO_TOP_SDC) $(CURDIR)/eco/cmu_eco_moves.tcl \
+	  --in $(TOP_STAGE_IN) $(CURDIR)/eco/eco_stage.tcl $(ECO_TOP_SDC) $(ECO_TOP_MOVES) \
 	  $(call TOP_HOOKS,routing_layers.tcl tile_margin.tcl pre_final_report.tcl) $(CURDIR)/flow/final_report.tcl \
 	  --out $(addprefix $(ECO_TOP_RESULTS)/6_final.,odb v spef sdc gds) -- \
 	  $(ECO_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_stage.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_START=$(TOP_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_ROUTING_TCL=$(CURDIR)/flow/cmu/routing_layers.tcl ECO_MARGIN_TCL=$(CURDIR)/flow/cmu/tile_margin.tcl \
-	  ECO_MOVES_TCL=$(CURDIR)/eco/cmu_eco_moves.tcl '&&' \
+	  ECO_MOVES_TCL=$(ECO_TOP_MOVES) '&&' \
 	  $(ECO_TOP_FLOW) do-6_report '&&' \
 	  $(ECO_TOP_FLOW) do-gds '&&' \
 	  cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory eco-share-top eco-slvt-top
 
-# The top's move list against the frozen top, and three bad lists that
-# must each stop the stage (tests/eco_moves/guard.tcl)
+# top-19's move list against top-19's database, and three bad lists that
+# must each stop the stage (tests/eco_moves/guard.tcl). Only top-19's
+# database holds the listed cells, so the full run leaves this out.
 eco-moves-check:
 	GUARD_ODB=$${GUARD_ODB:-$(TOP_RESULTS)/6_final.odb} openroad -threads 2 -no_init -exit \
 	  $(CURDIR)/tests/eco_moves/guard.tcl

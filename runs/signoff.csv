@@ -33,10 +33,12 @@ cmu_eco,setup_slack_ns,0.011991
 cmu_eco,synth_cells,42927
 cmu_eco,timed_endpoints,33570
 cmu_eco,wire_length_um,407771
-cmu_tile,bench_atoms_per_kcycle,373
-cmu_tile,bench_cycles,12533
+cmu_tile,bench_atoms_per_kcycle,374
+cmu_tile,bench_cycles,12485
+cmu_tile,bench_drain_cycles,4178
+cmu_tile,bench_interleaved_atoms_per_kcycle,500
 cmu_tile,bench_sorted_atoms_per_kcycle,90
-cmu_tile,bench_window_end_ns,7385
+cmu_tile,bench_window_end_ns,7359
 cmu_tile,bench_window_start_ns,86
 cmu_tile,cell_area_um2,4763.27
 cmu_tile,core_area_um2,12125
@@ -45,15 +47,17 @@ cmu_tile,excepted_endpoints,0
 cmu_tile,exceptions,2
 cmu_tile,hold_slack_ns,0.010433
 cmu_tile,period_ns,0.909
-cmu_tile,power_mw,54.2126
+cmu_tile,power_mw,54.3061
 cmu_tile,setup_slack_ns,0.068848
 cmu_tile,synth_cells,31781
 cmu_tile,timed_endpoints,19456
 cmu_tile,wire_length_um,162817
-cmu_tile_eco,bench_atoms_per_kcycle,373
-cmu_tile_eco,bench_cycles,12533
+cmu_tile_eco,bench_atoms_per_kcycle,374
+cmu_tile_eco,bench_cycles,12485
+cmu_tile_eco,bench_drain_cycles,4178
+cmu_tile_eco,bench_interleaved_atoms_per_kcycle,500
 cmu_tile_eco,bench_sorted_atoms_per_kcycle,90
-cmu_tile_eco,bench_window_end_ns,7385
+cmu_tile_eco,bench_window_end_ns,7359
 cmu_tile_eco,bench_window_start_ns,86
 cmu_tile_eco,cell_area_um2,4763.27
 cmu_tile_eco,core_area_um2,12125
@@ -61,9 +65,9 @@ cmu_tile_eco,die_area_um2,12597.1
 cmu_tile_eco,excepted_endpoints,0
 cmu_tile_eco,exceptions,2
 cmu_tile_eco,hold_slack_ns,0.010433
-cmu_tile_eco,period_ns,0.8696
-cmu_tile_eco,power_mw,55.5192
-cmu_tile_eco,setup_slack_ns,0.029448
+cmu_tile_eco,period_ns,0.8695
+cmu_tile_eco,power_mw,55.6168
+cmu_tile_eco,setup_slack_ns,0.029348
 cmu_tile_eco,synth_cells,31781
 cmu_tile_eco,timed_endpoints,19456
 cmu_tile_eco,wire_length_um,162817

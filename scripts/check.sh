@@ -205,7 +205,6 @@ if [ "$full" -eq 1 ]; then
     step scan-shift-top keyed_check scan-shift-top top-gds "scripts/scan_shift.py" make scan-shift-top
     step clock-report-top keyed_check clock-report-top top-gds "scripts/clock_report.tcl" \
       make clock-report-top CLOCK_TOP_ODB="$PWD/$top_final.odb" CLOCK_TOP_SPEF="$PWD/$top_final.spef"
-    step eco-moves keyed_check eco-moves top-gds "$(ls tests/eco_moves/* eco/*.tcl)" make eco-moves-check
   }
   group top-checks top_checks
   top_checks_pid=$last_group
