@@ -9,12 +9,12 @@ ports, formats and registers are in the interface specification
 the specification (Jekabpils-CMU specification). This guide gives what
 the block needs from the chip around it and what the hand-off contains.
 
-Both revisions are signed off at both levels, each database in a run of
-its own: at 1.10 GHz the tile (tile-10, rebuilt as tile-11) and the top
-top-19, at 1.15 GHz their ECO, eco-tile-03 and eco-top-03. The release
-run, which would rebuild and sign off all four from one clean checkout,
-has not been made. The README's targets table gives the state of every
-target and the run that measured it.
+The tile is signed off in both revisions, tile-12 at 1.10 GHz and its
+ECO eco-tile-04 at 1.15 GHz. The top is being laid out again from the
+repaired RTL of commit ``6fd5983`` (top-20) and is not signed off. The
+top's figures below are those of top-19, the top signed off on the RTL
+before that commit, where top-20 has none yet. The README's targets table
+gives the state of every target and the run that measured it.
 
 Outline and pins
 ----------------
@@ -102,8 +102,8 @@ first row above tiles 6 and 7, whose VDD rail the grid's straps did not
 reach. runs/top-16, whose straps reach that rail,
 drops 1.38% on VDD and 1.98% on VSS (460.4 mW), both worst in the
 repeater island between the northern tiles, so the sum stays within 2.5%
-on each rail; runs/top-18 dropped the same, and runs/top-19, the top of
-record, drops 1.38% on VDD and 1.98% on VSS. At the 1.15 GHz power the
+on each rail; runs/top-18 dropped the same, and runs/top-19, on the RTL
+before the repair, drops 1.38% on VDD and 1.98% on VSS. At the 1.15 GHz power the
 ECO revision's top drops 1.09% on VDD and 1.51% on VSS (runs/eco-top-03), after its ECO moved two clock
 repeaters off the end of the island's most loaded VSS rail (runs/eco-top-01
 read 2.07% there; runs/eco-top-02 1.51%).
@@ -139,8 +139,14 @@ Clocks
 
 Drive ``clk`` and ``aclk`` from one source, with ``aclk`` at half the
 frequency and its rising edges aligned with those of ``clk``. The block
-times the two as related clocks with no exception, so their skew at the
-block's pins comes out of every path between them.
+times the two as related clocks with no exception. Registers of each
+clock take data from the other, so the skew between the two at the
+block's pins comes out of every path between them. The constraints
+charge up to 50 ps of that skew in either direction to every such path,
+as inter-clock uncertainty, so a chip may deliver ``aclk`` up to 50 ps
+late, as a divider flop does, or early. ``make clock-report-top`` gives
+the skew that the routed top's timing covers in each direction, the 50 ps
+plus the worst slack of the checks that the skew hurts.
 
 .. list-table::
    :header-rows: 1
@@ -153,29 +159,29 @@ block's pins comes out of every path between them.
    * - ``clk``
      - ``clk``
      - 909 ps (1.10 GHz)
-     - 869 ps (1.15 GHz)
+     - 869.5 ps (1.15 GHz)
      - 10 ns
    * - ``aclk``
      - ``aclk``
      - 1,818 ps
-     - 1,738 ps
+     - 1,739 ps
      - 10 ns
 
-Every mode has 25 ps of setup and 8 ps of hold uncertainty and derates
-of 5% early and late on cells and nets. The clock trees inside the block
+Every mode has 25 ps of setup and 8 ps of hold uncertainty within a
+clock, 75 ps and 58 ps between ``clk`` and ``aclk``, and derates of 5%
+early and late on cells and nets. The clock trees inside the block
 are built and propagated, so the block presents each clock pin with its
 own insertion delay. The top balances each tile's clock pin to the top's
 registers with a buffer and a delay chain, and the tile's registers are
 balanced to the tile's clock pin.
 
-In runs/top-19, the top of record, the mean latency of ``clk`` over all
+In runs/top-19, on the RTL before the repair, the mean latency of ``clk`` over all
 7,654 registers of the top is 491.0 ps at the slow corner and 320.1 ps at
 the fast corner. The ``clk`` port registers range from 459.8 to 502.3 ps
 at the slow corner, within the specification's port skew at every
 corner, and the ``aclk`` port registers from 525.1 to 531.7 ps. The eight
 tile clock pins lie within 38.2 ps of each other at the slow corner and
-29.3 ps at the fast corner (runs/top-19-checks.txt). The latency and skew of the released database are given in the
-README's targets table.
+29.3 ps at the fast corner (runs/top-19-checks.txt).
 
 Port budgets
 ------------
@@ -280,8 +286,8 @@ gates each top ``scan_out`` port with ``test_mode`` in the closing round
 (``flow/cmu/scan_out_gate.tcl``), which makes the ports 0 while
 ``test_mode`` is 0, as in the RTL, and shows the chain in mode ``shift``;
 the gates take ``test_mode`` through buffers of their own along the south
-edge, and each port stays behind a buffer. The released databases, top-19
-and eco-top-03, carry the gates. In the earlier top-18 and eco-top-02,
+edge, and each port stays behind a buffer. Every top since top-19 carries
+the gates. In the earlier top-18 and eco-top-02,
 without them, each ``scan_out`` port showed the last flop of its chain in
 every mode and was unknown after reset, outside mode ``shift``, until
 those registers were first loaded.
@@ -323,7 +329,7 @@ package's thermal qualification.
      - 1.10 GHz (909 ps)
      - The frozen design, built by the flow from the frozen RTL
    * - ``eco``
-     - 1.15 GHz (869 ps)
+     - 1.15 GHz (869.5 ps)
      - The routed ``base`` databases after the timing ECO of ``eco/``,
        the flow variant ``eco`` in the same work folders
 
@@ -406,22 +412,22 @@ or with the failing tool's error. ``SHA256SUMS`` is written last, so a
 revision folder without it is incomplete. The ECO revision fails in the
 same way when its databases or ``eco/`` are missing, so ``make handoff``
 fails until the ECO has been run on both levels. Both revisions were
-last written from the databases of record: the base revision from
-tile-11 and top-19, the ECO revision from eco-tile-03 and eco-top-03,
-each ending with its ``SHA256SUMS`` (22 minutes for both, with
-``TILE_CORES=4 TOP_CORES=4``).
+last written from tile-11 and top-19 and from eco-tile-03 and
+eco-top-03, on the top's RTL before the repair of ``6fd5983``, each
+ending with its ``SHA256SUMS`` (22 minutes for both, with
+``TILE_CORES=4 TOP_CORES=4``). The hand-off of the repaired top comes
+once top-20 and its ECO are signed off.
 
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0 is the hand-off that ``make signoff RELEASE=1`` writes from a
-clean checkout of commit ``0ca2aa1``: the two folders above,
+Release 1.0 will be the hand-off that ``make signoff RELEASE=1`` writes
+from a clean checkout of the release commit: the two folders above,
 ``build/handoff/base`` and ``build/handoff/eco``, each with the files
-listed and its ``SHA256SUMS``, which runs/release-1.0.rst copies once the
-run has written them. The run resumes across working sessions through the
-stages' content keys. It has not reached the hand-off yet
-(runs/release-1.0.rst), so until it does, the hand-off files of record are
-the ones written from tile-11, top-19, eco-tile-03 and eco-top-03.
+listed and its ``SHA256SUMS``. The run resumes across working sessions
+through the stages' content keys. A first run at commit ``0ca2aa1`` did
+not reach the hand-off (runs/release-1.0.rst), and that commit holds the
+top's RTL before the repair, so no release has been made.
 
 Checking the integration
 ------------------------
@@ -478,5 +484,5 @@ What was not checked
   die's 1,872 windows.
 * The hand-off has no abstract or timing model of the top itself.
 * No release run (``make signoff RELEASE=1`` from a clean checkout) has
-  been made; each database of record was built and signed off in its own
-  run (README).
+  ended; each database was built and signed off in runs of its own
+  (README).

@@ -1,0 +1,50 @@
+top-20: the top from synthesis on the repaired RTL
+===================================================
+
+top-20 is the top laid out again from synthesis after commit ``6fd5983``,
+which repairs three faults of the top's RTL and changes its frozen
+netlist. The outline, pins, power grid, tile views and flow are top-19's,
+on tile-12's views and GDS. The build ran with ``make final-top``
+(``TOP_CORES=12``) at commit ``a8afd37`` for the stages from the clock
+tree on, after a first attempt at ``2c5e221`` stopped in the clock tree
+stage (below).
+
+What changed at the top
+-----------------------
+
+* ``rtl/cmu_regfile.sv``: the ``CMD`` strobes include ``~write_error``, so
+  an unaligned write to 0x005, 0x006 or 0x007 acts on nothing.
+* ``rtl/cmu.sv``: ``OUTPUT_DEPTH`` 17 (one more output FIFO place and
+  drain credit) and ``DISPATCH_DEPTH`` 7, each at least the round trip of
+  its credit loop at full rate (specification, Credit loops).
+* ``flow/cmu/cmu.sdc``: paths between ``clk`` and ``aclk`` carry 75 ps of
+  setup and 58 ps of hold uncertainty in place of 25 ps and 8 ps, which
+  covers up to 50 ps of skew between the two clocks at the pins in
+  either direction (``CLK_ACLK_SKEW``).
+
+A probe bound into the testbench measured each loop's round trip, from a
+credit's issue to the first cycle at which it can be issued again, as the
+least over every bench run: B-spline unit 13 cycles, drain 14 cycles for
+tiles 0 to 5, 16 for tile 6 and 17 for tile 7, dispatch 5, 7 and 9 cycles
+for tiles with no, one and two link stages. With the repair every bench
+run passes, and the three new runs pass where they failed before
+(commit messages of ``dfb9c06`` and ``2c5e221``).
+
+Synthesis gives 44,086 cells (top-19: 42,927).
+
+The clock tree stage
+--------------------
+
+The first attempt stopped in the clock tree stage's hook::
+
+   Error: cts.tcl, 90 key "clkbuf_leaf_33_clk_regs slow" not known in dictionary
+
+That band branch drives 23 registers of the output slice, every one an
+FFT port register. ``cmu_group_means`` in ``flow/cmu/post_cts.tcl`` kept
+each register in the last group that named it, so the FFT group took all
+23 and the branch's own group stayed empty. A register now counts in
+every group that names it (commit ``a8afd37``). The stage then balanced
+``aclk`` to its ``clk`` partners with 18 delay buffers and ended with
+setup +28.1 ps and hold +6.2 ps on placement parasitics::
+
+   post_cts: clk mean arrival 518.0 ps, aclk 519.4 ps, aclk at the register file 6.0 ps from its clk partners

@@ -12,112 +12,100 @@ the northeast quarter of its bounding box.
 
 ![The routed top from the release run's GDS (release-1.0, the same layout as top-19), drawn the same way, with each tile from its own GDS](runs/release-1.0-top.png)
 
-The RTL is frozen at commit `c8f92bf` (specification, RTL changes and the
-freeze). Both revisions are signed off at both levels, each database in a
-run of its own:
+The tile's RTL is frozen at commit `c8f92bf` and the top's at `6fd5983`
+(specification, RTL changes and the freeze). `6fd5983` repairs three
+faults of the top: an unaligned write to 0x005, 0x006 or 0x007 acted as a
+`CMD` write, tile 7 drained its 512 words in 543 cycles, and the B-spline
+unit took 6 atoms per 13 cycles. Every credit loop of the top now holds
+as many credits as its round trip carries at full rate (specification,
+Credit loops), and the bench runs `unaligned`, `drain` and `interleaved`
+fail on the earlier RTL and pass on this one. The same commit sets the
+ECO revision's period to 869.5 ps, within the 869.565 ps that 1.15 GHz
+allows, and the top's constraints now carry up to 50 ps of skew between
+`clk` and `aclk` at the pins, in either direction.
 
-- 1.10 GHz: the tile (tile-10, rebuilt as tile-11, whose views and GDS
-  top-19 uses) gives SIGNOFF PASS in both modes, and the top of record,
-  top-19, gives SIGNOFF PASS in both modes
-  (runs/top-19). top-19 is the top rebuilt from synthesis with a
-  `test_mode` gate at each `scan_out` port, taken through the flow's
-  closing round on the routed database (`flow/cmu/close.tcl`) and the
-  swap stage on the final extraction (`flow/cmu/close_swap.tcl`, commit
-  `ca66ab5`), which swapped 8 cells to another threshold voltage.
-- 1.15 GHz: the tile's ECO (eco-tile-02, rebuilt as eco-tile-03) passes
-  with nothing to repair, and the top's ECO on top-19 (eco-top-03) gives
-  SIGNOFF PASS in both modes with `frozen` among the passed checks,
-  touching 69 of 61,304 instances (0.11%). Two of them are the clock
-  repeaters that eco-top-02 moved off the end of an IR-limited rail,
-  which the sign-off configuration's `[frozen]` table lists under
-  `except`, with its reason (runs/eco-top-03, runs/eco-top-02).
+Where each level stands:
 
-With the gates, the four-state reset run on the routed netlists of both
-revisions passes, so `signoff/pending` holds no row. Open is the release
-run (below). top-18, the top of record before top-19, and its ECO
-eco-top-02 stay in runs/ with their sign-off runs.
+- Tile, 1.10 GHz: tile-12, the layout of tile-10 and tile-11 built again
+  on a new machine with the same stage keys, gives SIGNOFF PASS with the
+  twelve bench runs (runs/tile-12).
+- Tile, 1.15 GHz: its ECO at 869.5 ps, eco-tile-04, repairs nothing and
+  gives SIGNOFF PASS (runs/tile-12).
+- Top, 1.10 GHz: top-20, the top from synthesis on the repaired RTL and
+  tile-12's views, with top-19's outline, pins, grid and flow, is being
+  laid out and is not signed off (runs/top-20).
+- Top, 1.15 GHz: the ECO on top-20 has not been made.
 
-The tile was rebuilt from committed files on a new machine (tile-11) and
-gave tile-10's figures and sign-off figures to the last digit, as did its
-ECO (eco-tile-03) those of eco-tile-02 (runs/tile-11).
+Neither revision of the top is signed off on the current RTL. top-19 and
+its ECO eco-top-03 were signed off on the top's RTL before `6fd5983`, the
+ECO at 869.6 ps. They stay in runs/ with their sign-off runs, and the
+table below gives their figures where the current top has none yet.
+eco-top-03's move list (`eco/cmu_eco_moves.tcl`, two clock repeaters
+moved off an IR-limited rail, runs/eco-top-02) ran at commit `ca66ab5`
+and names top-19's cells. It stays in the tree, outside the build, and
+the top's ECO takes a move list only when `ECO_TOP_MOVES` names one.
+`signoff/pending` holds no row, because no sign-off run on the current
+RTL has missed a target.
 
 ## Release 1.0
 
-Release 1.0 is commit `0ca2aa1`: the flow of the databases of record, with
-every stage of `make signoff` keyed by content so that the run resumes
-across working sessions. The release is declared once
-`make signoff RELEASE=1`, from a clean checkout of that commit and resumed
-only through the keys, has ended with every step passed: both levels of
-both revisions SIGNOFF PASS with `--release`, the project's own checks and
-the hand-off. It has not ended yet, so release 1.0 is not declared
-(runs/release-1.0.rst).
+Release 1.0 has not been declared. Its run, `make signoff RELEASE=1` from
+a clean checkout of commit `0ca2aa1`, made in two parts both levels of
+both revisions through the top's GDS, the tile's sign-off with
+`--release` and part of the project's own checks, and repeated the
+databases of record byte for byte or, for the top's databases from the
+global route on, in everything but the global-route guides' internal ids
+(runs/release-1.0.rst). `0ca2aa1` holds the top's RTL before the repairs
+of `6fd5983`, so it will not be released, and the machine that held its
+build folder was replaced before the run could end. The release run is
+to be made again at a commit whose two top revisions are signed off.
 
-Part 1 of the run (2026-12-25, from an empty build folder, 4 hours 3
-minutes) made the tile, its views, its sign-off with `--release` (SIGNOFF
-PASS, 28 passed, `record` among them), its own checks, its ECO and the
-ECO's views, and the top from synthesis through the global route. Part 2
-(2026-12-26, from 02:00 UTC) took all of those as made by their keys and
-made the top's detailed route (173 minutes), closing round (80), swap
-stage (12) and GDS, and the top's floorplan, SLVT and four-state
-netlist checks. Every
-database of the tile and the ECO tile is byte for byte tile-11's and
-eco-tile-03's. The top's GDS, SPEF, netlist and SDC are top-19's byte for
-byte, less the writers' dates, and its databases from the global route on
-differ from top-19's in their bytes alone: the same DEF and the same
-global-route guides, with the guides' internal ids shifted
-(`scripts/compare_builds.py --dump`). The final report repeats top-19's
-+7.1 ps setup at SS and +8.8 ps hold at FF. The tile figures of the table
-below are the release run's as well; the top's sign-off figures, the ECO
-top's and the hand-off come in the next part. Both pictures above are
-drawn from the release run's GDS. The top's and the ECO tile's sign-off
-runs, the top's remaining checks and the ECO top were still running when
-part 2's records landed; any that did not end before the session's stop
-keeps no key and runs again whole in the next part (runs/release-1.0.rst).
-
-To resume it, clone `0ca2aa1` afresh at the same path, link `build/` to
-the same build folder and run `make signoff RELEASE=1` again: stages whose
-keys and outputs are in the build folder are taken as made, and the run
-goes on at the first stage not made. Should the build folder be lost, the
-run starts again from empty.
+`make signoff` keys every stage by content, so a run cut off by the end
+of a working session resumes: clone the same commit afresh at the same
+path, link `build/` to the same build folder and run the same command.
+Stages whose keys and outputs are in the build folder are taken as made,
+and the run goes on at the first stage not made. Should the build folder
+be lost, the run starts again from empty.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit of the flow that
-built that run's database. The 1.10 GHz revision is tile-10 (tile-11)
-and top-19; the 1.15 GHz revision is their ECO, eco-tile-02 (eco-tile-03)
-and eco-top-03. A
-revision's sign-off runs are the ones with `--record`, whose rows stand in
-`runs/signoff.csv`.
+built that run's database. The 1.10 GHz revision is tile-12 and the top
+top-20, which is being laid out; the 1.15 GHz revision is eco-tile-04
+and the ECO on top-20. Where top-20 has no figure yet, the top's figures
+are those of top-19 and its ECO eco-top-03, signed off on the top's RTL
+before `6fd5983`, and are marked so. A revision's sign-off runs are the
+ones with `--record`, whose rows stand in `runs/signoff.csv`.
 
 | Target | Specification | 1.10 GHz revision | 1.15 GHz revision (ECO) | Runs and commits |
 |---|---|---|---|---|
-| Core clock, tile, routed | 909 ps; 869.6 ps in the ECO | setup +68.8 ps at SS, hold +10.4 ps at FF | setup +29.4 ps, hold +10.4 ps (nothing repaired) | runs/tile-10 (`c0036bd`), runs/eco-tile-02 (`825b5b5`) |
-| Core clock, top, routed, both modes | 909 ps; 869.6 ps in the ECO | setup +7.4 ps at SS, hold +8.8 ps at FF (top-18: +13.2 ps, +7.7 ps) | setup +12.0 ps at SS, hold +8.5 ps at FF (eco-top-02: +11.3 ps, +10.0 ps) | runs/top-19 (`ca66ab5`), runs/eco-top-03 (`ca66ab5`) |
-| Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record and goals among them; rebuilt as tile-11, 28 passed with `--record`, figures unchanged | SIGNOFF PASS, 30 checks, frozen among them; rebuilt as eco-tile-03, 29 passed with `--record`, figures unchanged | runs/tile-10-signoff.txt, runs/eco-tile-02-signoff.txt, runs/tile-11-signoff.txt, runs/eco-tile-03-signoff.txt |
-| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 passed with `--record`, goals among them; a second run without it, 30 passed, record and goals among them | SIGNOFF PASS, 30 passed with `--record`, frozen and goals among them; a second run without it, 31 passed, record and goals among them | runs/top-19-signoff.txt and -confirm.txt, runs/eco-top-03-signoff.txt and -confirm.txt |
-| Instances touched by the ECO | at most 5% at each level | | tile 0 of 37,251 (0.00%); top 69 of 61,304 (0.11%): 25 added, 42 swapped, 2 moved | runs/eco-tile-02, runs/eco-top-03, `scripts/eco_share.py` |
-| Port skew at the top | at most 5% of the period (45.5 ps; 43.5 ps) | 30.6 ps at SS | 30.9 ps at SS | sign-off `clocks` |
-| Slew | at most 0.32 ns data, 60 ps clock | 0.280 ns; clock 31.3 ps | 0.282 ns; clock 31.3 ps | sign-off `electrical`, `clocks` |
-| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% on each rail | VDD 0.41% + 1.38% = 1.79%, VSS 0.36% + 1.98% = 2.34% | VDD 0.42% + 1.09% = 1.51%, VSS 0.36% + 1.51% = 1.87% (eco-top-01: VSS top 2.07%) | `scripts/ir_budget.py` on the sign-off reports |
-| Power on the workload, TT | (estimate 332 mW) | 460.3 mW | 472.0 mW | sign-off `power` |
-| SLVT share | at most 32% of cells at each level | tile 0.2%, top 2.2% | tile 0.2%, top 2.3% | `make slvt-tile`, `make slvt-top`, `make eco-slvt-top` |
-| Flat timing | met at SS and FF | setup +7.4 ps at SS, hold +6.2 ps at FF | setup +12.0 ps at SS, hold +8.5 ps at FF | runs/top-19-flat.txt, runs/eco-top-03-flat.txt |
-| Scan shift | every chain shifts | tile 4 chains, top 6 chains | top 6 chains on the ECO netlists | `make scan-shift-top`, runs/top-19-checks.txt, runs/eco-top-03-checks.txt |
-| Four-state reset | no unknown control output after reset | RTL: none, in three reset runs. Routed netlists of tile-11 and top-19, with the `scan_out` gates: none, in three reset runs (top-18 without the gates: `scan_out` unknown) | ECO netlists: none, in three reset runs (eco-top-02: `scan_out` unknown) | `make fourstate`, `make fourstate-netlist`, runs/top-19-checks.txt, runs/eco-top-03-checks.txt |
-| Clock report | latency and skew at ports and tile pins | tile pins within 38.2 ps at SS; clk port registers 459.8 to 502.3 ps at SS | tile pins within 38.2 ps at SS; clk port registers 459.8 to 502.7 ps at SS | runs/top-19-checks.txt, runs/eco-top-03-clock.txt |
-| Load of the ECO | setup endpoints within 40 ps of zero at SS | 129 at the top (2,910 cells is 5%) | | `make near-critical-top`, runs/top-19-checks.txt |
+| Core clock, tile, routed | 909 ps; 869.5 ps in the ECO | setup +68.8 ps at SS, hold +10.4 ps at FF | setup +29.3 ps, hold +10.4 ps (nothing repaired) | runs/tile-12 (`2c5e221`; the layout of tile-10 at `c0036bd`) |
+| Core clock, top, routed, both modes | 909 ps; 869.5 ps in the ECO | top-20: not routed yet. top-19, earlier RTL: setup +7.4 ps at SS, hold +8.8 ps at FF | eco-top-03, earlier RTL, at 869.6 ps: setup +12.0 ps at SS, hold +8.5 ps at FF | runs/top-20, runs/top-19 (`ca66ab5`), runs/eco-top-03 (`ca66ab5`) |
+| Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 passed with `--record`, on the twelve bench runs and the repaired top RTL | SIGNOFF PASS, 29 passed with `--record`, frozen and the period goal among them | runs/tile-12-signoff.txt, runs/eco-tile-04-signoff.txt |
+| Top sign-off, both modes | SIGNOFF PASS | top-20: not run. top-19, earlier RTL: SIGNOFF PASS, 29 passed with `--record`; a second run without it, 30 passed | eco-top-03, earlier RTL: SIGNOFF PASS, 30 passed with `--record`; a second run without it, 31 passed | runs/top-19-signoff.txt and -confirm.txt, runs/eco-top-03-signoff.txt and -confirm.txt |
+| Instances touched by the ECO | at most 5% at each level | | tile 0 of 37,251 (0.00%, eco-tile-04); top, eco-top-03 on top-19: 69 of 61,304 (0.11%) | runs/tile-12, runs/eco-top-03, `scripts/eco_share.py` |
+| Port skew at the top | at most 5% of the period (45.5 ps; 43.5 ps) | top-19: 30.6 ps at SS | eco-top-03: 30.9 ps at SS | sign-off `clocks` |
+| Slew | at most 0.32 ns data, 60 ps clock | top-19: 0.280 ns; clock 31.3 ps | eco-top-03: 0.282 ns; clock 31.3 ps | sign-off `electrical`, `clocks` |
+| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% on each rail | tile-11 and top-19: VDD 0.41% + 1.38% = 1.79%, VSS 0.36% + 1.98% = 2.34% | eco-tile-03 and eco-top-03: VDD 0.42% + 1.09% = 1.51%, VSS 0.36% + 1.51% = 1.87% | `scripts/ir_budget.py` on the sign-off reports |
+| Power on the workload, TT | (estimate 332 mW) | tile-12 54.3 mW; top-19 460.3 mW | eco-tile-04 55.6 mW; eco-top-03 472.0 mW | sign-off `power` |
+| SLVT share | at most 32% of cells at each level | tile-12 0.2%; top-19 2.2% | eco-tile-04 0.2%; eco-top-03 2.3% | `make slvt-tile`, `make slvt-top`, `make eco-slvt-top` |
+| Flat timing | met at SS and FF | top-19: setup +7.4 ps at SS, hold +6.2 ps at FF | eco-top-03: setup +12.0 ps at SS, hold +8.5 ps at FF | runs/top-19-flat.txt, runs/eco-top-03-flat.txt |
+| Scan shift | every chain shifts | tile-12 4 chains; top-19 6 chains | eco-top-03 6 chains | `make scan-shift-top`, runs/top-19-checks.txt, runs/eco-top-03-checks.txt |
+| Four-state reset | no unknown control output after reset | RTL at `2c5e221`: none, in three reset runs. Routed netlists of tile-11 and top-19: none, in three reset runs | eco-top-03's netlists: none, in three reset runs | `make fourstate`, `make fourstate-netlist`, runs/top-19-checks.txt, runs/eco-top-03-checks.txt |
+| Clock report | latency and skew at ports and tile pins | top-19: tile pins within 38.2 ps at SS; clk port registers 459.8 to 502.3 ps at SS | eco-top-03: tile pins within 38.2 ps at SS; clk port registers 459.8 to 502.7 ps at SS | runs/top-19-checks.txt, runs/eco-top-03-clock.txt |
+| Load of the ECO | setup endpoints within 40 ps of zero at SS | tile-12 0; top-19 129 (2,910 cells is 5%) | | `make near-critical-top`, runs/top-19-checks.txt |
 | A stage at 869 ps, routed tile (DR-11) | met | +49.8 ps (+89.8 ps at 909 ps) | | runs/tile-09 |
 | Core clock, tile, placed at SS | WNS no worse than -45 ps | +81.9 ps (+41.9 ps at 869 ps) | | runs/tile-05 |
 | Core clock, top, placed at SS | WNS no worse than -45 ps | -43.1 ps on the frozen RTL (top-13: -27.9 ps) | | runs/top-14 |
 | Top global route (DR-4) | no overflow in the channel and strip | 0 on every layer after 5 extra rounds, without the slot's region adjustments (top-14: 11) | | runs/top-16 |
-| Sustained import rate | 350 atoms per 1,000 cycles | 373 at 5 lanes | 373 at the raised clock | bench run `workload` |
+| Sustained import rate | 350 atoms per 1,000 cycles | 374 at 5 lanes | 374 at the raised clock | bench run `workload`, runs/tile-12-signoff.txt |
 | Tile size | about 27,000 cells | 35,408 cells routed, 31,781 synthesized, at 5 lanes | unchanged | runs/tile-09 |
-| Top size | about 16,000 cells | 42,927 synthesized from the frozen RTL; 61,304 cells routed without fill | 61,329 | runs/top-19, runs/eco-top-03 |
+| Top size | about 16,000 cells | 44,086 synthesized from the repaired RTL (top-20); top-19: 61,304 cells routed without fill | eco-top-03: 61,329 | runs/top-20, runs/top-19, runs/eco-top-03 |
 | Tile utilization | 52% | 55.0% routed | | runs/tile-08 |
 | Channel and strip width | at most 10 um | 9.984 um | unchanged | runs/top-10 |
-| Testbench | every run passes | 9 of 9 | 9 of 9 | sign-off `bench` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | the same | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | passed at both levels; survivors listed in doc/verification.rst | passed | sign-off `mutants` |
+| Testbench | every run passes | 12 of 12 | 12 of 12 | sign-off `bench`, runs/tile-12-signoff.txt |
+| Coverage | 90% of lines and branches | top 99.7% of lines, 99.6% of branches; tile 99.2%, 98.6% | the same | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | top 27 of 30, 19 of 20 control; tile 28 of 30, 17 of 20 control; survivors in doc/verification.rst | passed | sign-off `mutants` |
 
 ## Using it
 
@@ -146,8 +134,8 @@ which the project needs but does not contain.
 | `make near-critical-tile`, `make near-critical-top` | The setup endpoints within 40 ps of zero at SS, the load of the 1.15 GHz ECO |
 | `make eco-tile` | The tile's 1.15 GHz timing ECO on its routed database, as the flow variant `eco`, with the share of touched instances, the SLVT share and the timing before and after |
 | `make eco-top` | The top's 1.15 GHz timing ECO on its routed database and the ECO tile's views, as the flow variant `eco`, with 8 threads as eco-top-03 (`ECO_TOP_CORES`) |
-| `signoff run signoff/cmu_tile_eco.toml` | Sign-off of the ECO tile at 869.6 ps against the frozen tile |
-| `signoff run signoff/cmu_eco.toml` | Sign-off of the ECO top at 869.6 ps against the frozen top |
+| `signoff run signoff/cmu_tile_eco.toml` | Sign-off of the ECO tile at 869.5 ps against the frozen tile |
+| `signoff run signoff/cmu_eco.toml` | Sign-off of the ECO top at 869.5 ps against the frozen top |
 | `python3 model/gen_cases.py` | Regenerates the test vectors |
 | `signoff run signoff/cmu.toml --only bench` | The testbench on the RTL |
 
