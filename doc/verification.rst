@@ -206,9 +206,11 @@ DR-1 at gate level, where the banks start random or all ones.
      - Atoms at the wrap of the machine's mesh and at full charge, with
        fractions 0, 1, 2048 and 4095: origin 0, the last node at
        (112, 112, 224), and a 20x23x37 mesh on which the node itself
-       straddles the wrap, with range errors.
-     - filter
-     - 16,400
+       straddles the wrap, with range errors. A last step at origin 0
+       carries the fractions whose weights lie closest to a rounding
+       step (Weight rounding below).
+     - filter, weights
+     - 20,800
    * - ``unaligned``
      - An atom and a beat of bad type set ``ATOMS``, ``ERRORS`` and
        ``FLAGS.BAD_TYPE``. A write of both command bits with
@@ -261,7 +263,7 @@ enable of a bank's clock gate keeps the gate open in functional mode.
 That changes only power, because the bank registers without a reset are
 used only under a valid that the gate does not change.
 
-Two mutants of the tile also survive, and no test at the ports of
+Four mutants of the tile also survive, and no test at the ports of
 ``cmu`` can reach them:
 
 .. list-table::
@@ -296,6 +298,51 @@ Two mutants of the tile also survive, and no test at the ports of
        own read, and no atom is popped until the drain ends, so the mesh
        is unchanged. For the other banks the premature clear would zero a
        word before it is read, which every step's comparison catches.
+
+Weight rounding
+~~~~~~~~~~~~~~~
+
+Each B-spline weight is the top 12 bits of an exact 50-bit sum, so an
+error in a low bit of that sum changes the weight only at the few
+fractions whose sum lies that close to a rounding step. Random fractions
+rarely reach them, and an atom that does must also land the changed
+weights on points of the node. The last step of ``wrap`` therefore takes,
+for each of w0, w1 and w3, the four fractions closest below a step and
+the four closest above one, 24 fractions in all. Each is used on all
+three axes at once, at full positive and at full negative charge, and
+every atom gets a 4x4x4 box of the node to itself, so that the errors of
+two atoms cannot cancel on a point.
+
+The step was added because one mutant survived every run. It holds bit 23
+of the cube at 1 in the unshifted cube term of the sum of w1 in lane a,
+which computes the x and z weights, and so adds 2\ :sup:`23` to the sum
+wherever that bit of f\ :sup:`3` is 0. Only fraction 2359 lies closer to
+a step than that, 2,534,169 below it, so its w1 rounds up and w2, which
+is 4096 less the other three, falls by one. The next closest fraction
+of w1 (220) lies 130,516,544 below a step. Before the step was added, the
+only atom in the vectors with x or z fraction 2359 was one of ``wrap`` at
+full charge, whose stencil reached the node at its first x point alone,
+where the weight is w0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At fraction 2359
+     - RTL
+     - Mutant
+   * - w0, w1, w2, w3
+     - 52, 1,763, 2,151, 130
+     - 52, 1,764, 2,150, 130
+   * - x weights at charge 32767
+     - 26, 881, 1,075, 65
+     - 26, 882, 1,075, 65
+   * - Lane values changed by one atom
+     -
+     - 37 of 64, by up to 1,389
+
+In a scratch copy of the RTL with the mutant in lane a alone, the twelve
+runs passed before the step was added. With it, ``wrap`` failed on 60
+FFT words of its last step, and the other eleven runs passed.
 
 Figures
 -------

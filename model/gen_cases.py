@@ -116,6 +116,29 @@ def base_atom(run, base, **kw):
     return node_atom(run, tuple(b + 1 for b in base), **kw)
 
 
+# exact sums of w0, w1 and w3 ahead of the shift that rounds them
+def weight_sums(f):
+    return ((4096 - f) ** 3 * 2731 + 2 ** 37,
+            (2 ** 38 - 3 * 2 ** 13 * f ** 2 + 3 * f ** 3) * 2731 + 2 ** 37,
+            f ** 3 * 2731 + 2 ** 37)
+
+
+def rounding_edges(count):
+    """Fractions whose w0, w1 or w3 sum lies closest below or above a rounding step."""
+    step = 2 ** 38
+    sums = [weight_sums(f) for f in range(4096)]
+    for f in range(4096):
+        w = cm.weights(f)
+        assert tuple(v // step for v in sums[f]) == (w[0], w[1], w[3]), f
+
+    chosen = set()
+    for k in range(3):
+        below = sorted(range(4096), key=lambda f: step - sums[f][k] % step)
+        above = sorted(range(4096), key=lambda f: sums[f][k] % step)
+        chosen.update(below[:count] + above[:count])
+    return sorted(chosen)
+
+
 WORKLOAD_ORIGIN = cm.pack_triple(48, 112, 224)
 
 
@@ -350,6 +373,17 @@ def wrap():
         coords[k] = cm.coordinate(i, 7)
         beats.insert(run.rng.randrange(len(beats)), cm.atom_beat(*coords, FULL_POSITIVE))
     run.segment(beats + [run.marker()], origin, small, note="mesh 20x23x37, node across the wrap")
+
+    # Put weights next to a rounding step on every axis at full charge, so
+    # that an error in a low bit of a weight's sum rounds it the other way.
+    # Give each atom a 4x4x4 box of its own, so that the errors of two atoms
+    # cannot cancel on a point.
+    fractions = rounding_edges(4)
+    boxes = [(4 * i, 4 * j, 4 * k) for k in range(8) for j in range(4) for i in range(4)]
+    run.rng.shuffle(boxes)
+    pairs = [(f, q) for f in fractions for q in full]
+    beats = [base_atom(run, boxes[n], fractions=(f, f, f), q=q) for n, (f, q) in enumerate(pairs)]
+    run.segment(beats + [run.marker()], note="fractions next to a rounding step of a weight, one box each")
     return run
 
 
