@@ -48,3 +48,29 @@ every group that names it (commit ``a8afd37``). The stage then balanced
 setup +28.1 ps and hold +6.2 ps on placement parasitics::
 
    post_cts: clk mean arrival 518.0 ps, aclk 519.4 ps, aclk at the register file 6.0 ps from its clk partners
+
+Global route
+------------
+
+The global route's hook (``flow/cmu/post_global_route.tcl``) ran for
+112 minutes, most of it in the hold repair, which inserted 9,342 hold
+buffers against the 30 ps margin (9,058 endpoints below it), before
+2,232 delay buffers went ahead of scan inputs. The global route has no
+overflow on any layer::
+
+   post_global_route: after repair_design slow setup WNS -62.8 ps, TNS -235.7 ps, hold WNS 17.4 ps
+   post_global_route: after repair_timing slow setup WNS -35.9 ps, TNS -969.8 ps, hold WNS 43.3 ps
+   post_global_route: after repair_timing fast setup WNS 125.8 ps, TNS 0.0 ps, hold WNS 23.6 ps
+   post_global_route: 2232 delay buffers ahead of scan inputs
+   post_global_route: repaired slow setup WNS -52.8 ps, TNS -2583.3 ps, hold WNS 43.3 ps
+   post_global_route: repaired fast setup WNS 125.8 ps, TNS 0.0 ps, hold WNS 23.6 ps
+
+top-19 started its route from -40.3 ps and -80.2 ps of TNS at SS. On
+placement parasitics, the failing setup endpoints of this database are
+the output FIFO's output and skid registers behind ``fft_ready`` (55
+endpoints, up to -22.6 ps, -858.7 ps in all), three scan inputs of tile
+0, and two paths from ``clk`` into ``aclk`` that the 75 ps of
+inter-clock uncertainty now binds: ``u_output_fifo/draining`` to
+``u_regfile/axil_rdata[1]`` (-82.5 ps), which crosses from the north
+band, whose clock branch comes late, to the register file, and the
+internal reset into the register file's ``reset_n`` (-41.1 ps).

@@ -105,7 +105,7 @@ ones with `--record`, whose rows stand in `runs/signoff.csv`.
 | Channel and strip width | at most 10 um | 9.984 um | unchanged | runs/top-10 |
 | Testbench | every run passes | 12 of 12 | 12 of 12 | sign-off `bench`, runs/tile-12-signoff.txt |
 | Coverage | 90% of lines and branches | top 99.7% of lines, 99.6% of branches; tile 99.2%, 98.6% | the same | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | top 27 of 30, 19 of 20 control; tile 28 of 30, 17 of 20 control; survivors in doc/verification.rst | passed | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 control | top 28 of 30, 19 of 20 control (a run with `--only bench,mutants` at `5ce07a7`); tile 28 of 30, 17 of 20 control (tile-12); survivors in doc/verification.rst | the same | sign-off `mutants` |
 
 ## Using it
 
@@ -161,17 +161,15 @@ stage not yet made. `tests/stages/run.py` (every landing) and
 `tests/stages/tile_demo.sh` on the tile through legal placement show the
 cases (runs/stages-tile-demo.txt).
 
-From an empty `build/` the run rebuilds the tile (85 minutes to its
-views, release-1.0) and the top from synthesis (5 hours 10 minutes to the
-end of the detailed route for top-19, of which the global route's hold
-repair took 87 minutes and the detailed route 157) before the closing
-round, the ECO and the sign-off runs, more than a working session, so it
-runs in parts. The databases of record were each built and signed off in
-runs of their own from committed files; top-19 in steps, its route kept
-from an earlier session, its closing round at commit `200f571` and its
-swap stage at `ca66ab5` (runs/top-19). The repair on the routed top of
-`flow/cmu/route_repair.tcl` is not a flow step (top-15); the closing round
-of `flow/cmu/close.tcl` is, and top-19 is the top of record.
+From an empty `build/` the run rebuilds the tile (39 minutes to its
+views for tile-12) and the top from synthesis (top-20: 20 minutes to the
+clock tree, then 112 minutes in the global route's hook, mostly its hold
+repair; top-19's detailed route took 157 minutes on a slower machine)
+before the closing round, the ECO and the sign-off runs, more than a
+working session, so it runs in parts. The repair on the routed top of
+`flow/cmu/route_repair.tcl` is not a flow step: top-15 ran it, and the
+script stands as it was at commit `256bd68`, which took it out of the
+flow. The closing round of `flow/cmu/close.tcl` is a flow step.
 
 ## Documents
 
