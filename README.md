@@ -128,7 +128,7 @@ which the project needs but does not contain.
 | `make picture-small-tile`, `make picture-small-top` | Small pictures of each level from its GDS: macros, cells and channels without the power grid |
 | `make handoff` | Both revisions' GDS, tile abstract and timing views, netlists, SPEF and SDC by mode, and the ECO scripts, under `build/handoff` |
 | `make fourstate`, `make fourstate-netlist`, `make scan-shift-tile`, `make scan-shift-top` | The four-state reset runs on the RTL and on the routed netlists, and the scan shift simulations |
-| `make flat-timing`, `make clock-report-tile`, `make clock-report-top` | Flat timing across the tiles, clock latency and skew |
+| `make flat-timing`, `make clock-report-tile`, `make clock-report-top` | Flat timing across the tiles, clock latency and skew; at the top also the worst slacks between `clk` and `aclk` and the skew at the pins that they cover in each direction, which fails where none is covered (runs/clock-report-probe.txt) |
 | `make floorplan-check`, `make floorplan-check-top` | The floorplan and scan targets of each level |
 | `make slvt-tile`, `make slvt-top` | The SLVT share of each level |
 | `make near-critical-tile`, `make near-critical-top` | The setup endpoints within 40 ps of zero at SS, the load of the 1.15 GHz ECO |
