@@ -83,7 +83,7 @@ eco-top: final-top eco-views-tile
 	  $(ECO_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_stage.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_START=$(TOP_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_ROUTING_TCL=$(CURDIR)/flow/cmu/routing_layers.tcl ECO_MARGIN_TCL=$(CURDIR)/flow/cmu/tile_margin.tcl \
-	  ECO_MOVES_TCL=$(ECO_TOP_MOVES) '&&' \
+	  $(if $(ECO_TOP_MOVES),ECO_MOVES_TCL=$(ECO_TOP_MOVES)) '&&' \
 	  $(ECO_TOP_FLOW) do-6_report '&&' \
 	  $(ECO_TOP_FLOW) do-gds '&&' \
 	  cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_final.sdc

@@ -74,3 +74,47 @@ inter-clock uncertainty now binds: ``u_output_fifo/draining`` to
 ``u_regfile/axil_rdata[1]`` (-82.5 ps), which crosses from the north
 band, whose clock branch comes late, to the register file, and the
 internal reset into the register file's ``reset_n`` (-41.1 ps).
+
+Detailed route, closing round and swap stage
+--------------------------------------------
+
+The detailed route ended clean in 8 passes and 37 minutes
+(``scripts/route_passes.py``; top-19 needed 15 passes from 16,466)::
+
+   pass  0 (optimization):  18809 violations,  10.7 min wall
+   pass  1 (optimization):   2734 violations,  11.7 min wall
+   pass  2 (optimization):   2041 violations,   6.3 min wall
+   pass  3 (optimization):    163 violations,   4.3 min wall
+   pass  4 (optimization):      5 violations,   2.1 min wall
+   pass  7 (stubborn tiles):      0 violations,   1.6 min wall
+
+The closing round (``flow/cmu/close.tcl``, 33 minutes) moved one tree
+buffer, gated the six ``scan_out`` ports, swapped 21 cells to another
+threshold voltage, gave one register clock pin a leaf buffer, inserted 86
+hold buffers (the worst hold misses were the ``clk`` to ``aclk`` paths
+into ``axil_rdata``, now held to 58 ps) and guided two long nets on the
+top two layers::
+
+   close: with the scan_out gates, slow setup WNS -72.3 ps, TNS -3078.3 ps, hold WNS -22.9 ps
+   close: after Vt swaps, slow setup WNS -22.9 ps, TNS -22.9 ps, hold WNS -22.9 ps
+   close: repaired, estimated slow setup WNS -22.9 ps, TNS -22.9 ps, hold WNS 8.2 ps
+   close: 100 cells added, 0 resized, 21 swapped to another threshold voltage, 0 removed
+   final: slow setup WNS -24.0 ps, TNS -202.4 ps, hold WNS 5.4 ps
+
+The endpoint that the round left at -22.9 ps is ``scan_out[0]``, whose
+path is timed only in the flow's own mode, where ``test_mode`` is free;
+in ``func`` the gate holds the port at 0 and in ``shift`` the period is
+10 ns. The final report's misses were the output slice's registers behind
+``fft_ready`` (-24.0 ps at ``out_data[8]``), whose path holds five hold
+buffers from the global route's repair. The swap stage
+(``flow/cmu/close_swap.tcl``) swapped 7 cells on those paths to SLVT::
+
+   close_swap: extracted slow setup WNS -19.6 ps, TNS -141.6 ps, hold WNS 5.4 ps
+   close_swap: 7 cells swapped to another threshold voltage, 0 added, 0 resized, 0 removed
+   final: slow setup WNS 9.0 ps, TNS 0.0 ps, hold WNS 5.4 ps
+   final: fast setup WNS 187.3 ps, TNS 0.0 ps, hold WNS 4.2 ps
+
+The routed top holds 64,438 instances without fill (top-19: 61,304), of
+which 19,453 are timing repair buffers. The top's GDS was written at
+19:06 UTC, 3 hours 46 minutes after synthesis began, with the clock tree
+stage's first attempt.

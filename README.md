@@ -10,7 +10,7 @@ the northeast quarter of its bounding box.
 
 ![The routed tile from the release run's GDS (release-1.0, the same layout as tile-10 and tile-11), macros in red and cells in blue, drawn without the power grid](runs/release-1.0-tile.png)
 
-![The routed top from the release run's GDS (release-1.0, the same layout as top-19), drawn the same way, with each tile from its own GDS](runs/release-1.0-top.png)
+![The routed top-20 from its GDS, on the repaired RTL, drawn the same way, with each tile from its own GDS](runs/top-20-top.png)
 
 The tile's RTL is frozen at commit `c8f92bf` and the top's at `6fd5983`
 (specification, RTL changes and the freeze). `6fd5983` repairs three
@@ -32,8 +32,11 @@ Where each level stands:
 - Tile, 1.15 GHz: its ECO at 869.5 ps, eco-tile-04, repairs nothing and
   gives SIGNOFF PASS (runs/tile-12).
 - Top, 1.10 GHz: top-20, the top from synthesis on the repaired RTL and
-  tile-12's views, with top-19's outline, pins, grid and flow, is being
-  laid out and is not signed off (runs/top-20).
+  tile-12's views, with top-19's outline, pins, grid and flow, is routed
+  through the closing round and the swap stage: the final report gives
+  +9.0 ps setup at SS and +4.2 ps hold at FF, and its own checks that
+  have run pass (runs/top-20). Its sign-off run had not ended when these
+  records were written.
 - Top, 1.15 GHz: the ECO on top-20 has not been made.
 
 Neither revision of the top is signed off on the current RTL. top-19 and
@@ -71,7 +74,7 @@ be lost, the run starts again from empty.
 
 Each figure names the run that made it and the commit of the flow that
 built that run's database. The 1.10 GHz revision is tile-12 and the top
-top-20, which is being laid out; the 1.15 GHz revision is eco-tile-04
+top-20, which is routed but not yet signed off; the 1.15 GHz revision is eco-tile-04
 and the ECO on top-20. Where top-20 has no figure yet, the top's figures
 are those of top-19 and its ECO eco-top-03, signed off on the top's RTL
 before `6fd5983`, and are marked so. A revision's sign-off runs are the
@@ -80,7 +83,7 @@ ones with `--record`, whose rows stand in `runs/signoff.csv`.
 | Target | Specification | 1.10 GHz revision | 1.15 GHz revision (ECO) | Runs and commits |
 |---|---|---|---|---|
 | Core clock, tile, routed | 909 ps; 869.5 ps in the ECO | setup +68.8 ps at SS, hold +10.4 ps at FF | setup +29.3 ps, hold +10.4 ps (nothing repaired) | runs/tile-12 (`2c5e221`; the layout of tile-10 at `c0036bd`) |
-| Core clock, top, routed, both modes | 909 ps; 869.5 ps in the ECO | top-20: not routed yet. top-19, earlier RTL: setup +7.4 ps at SS, hold +8.8 ps at FF | eco-top-03, earlier RTL, at 869.6 ps: setup +12.0 ps at SS, hold +8.5 ps at FF | runs/top-20, runs/top-19 (`ca66ab5`), runs/eco-top-03 (`ca66ab5`) |
+| Core clock, top, routed, both modes | 909 ps; 869.5 ps in the ECO | top-20, final report: setup +9.0 ps at SS, hold +4.2 ps at FF. top-19, earlier RTL, sign-off: +7.4 ps, +8.8 ps | eco-top-03, earlier RTL, at 869.6 ps: setup +12.0 ps at SS, hold +8.5 ps at FF | runs/top-20, runs/top-19 (`ca66ab5`), runs/eco-top-03 (`ca66ab5`) |
 | Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 passed with `--record`, on the twelve bench runs and the repaired top RTL | SIGNOFF PASS, 29 passed with `--record`, frozen and the period goal among them | runs/tile-12-signoff.txt, runs/eco-tile-04-signoff.txt |
 | Top sign-off, both modes | SIGNOFF PASS | top-20: not run. top-19, earlier RTL: SIGNOFF PASS, 29 passed with `--record`; a second run without it, 30 passed | eco-top-03, earlier RTL: SIGNOFF PASS, 30 passed with `--record`; a second run without it, 31 passed | runs/top-19-signoff.txt and -confirm.txt, runs/eco-top-03-signoff.txt and -confirm.txt |
 | Instances touched by the ECO | at most 5% at each level | | tile 0 of 37,251 (0.00%, eco-tile-04); top, eco-top-03 on top-19: 69 of 61,304 (0.11%) | runs/tile-12, runs/eco-top-03, `scripts/eco_share.py` |
@@ -88,19 +91,19 @@ ones with `--record`, whose rows stand in `runs/signoff.csv`.
 | Slew | at most 0.32 ns data, 60 ps clock | top-19: 0.280 ns; clock 31.3 ps | eco-top-03: 0.282 ns; clock 31.3 ps | sign-off `electrical`, `clocks` |
 | IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% on each rail | tile-11 and top-19: VDD 0.41% + 1.38% = 1.79%, VSS 0.36% + 1.98% = 2.34% | eco-tile-03 and eco-top-03: VDD 0.42% + 1.09% = 1.51%, VSS 0.36% + 1.51% = 1.87% | `scripts/ir_budget.py` on the sign-off reports |
 | Power on the workload, TT | (estimate 332 mW) | tile-12 54.3 mW; top-19 460.3 mW | eco-tile-04 55.6 mW; eco-top-03 472.0 mW | sign-off `power` |
-| SLVT share | at most 32% of cells at each level | tile-12 0.2%; top-19 2.2% | eco-tile-04 0.2%; eco-top-03 2.3% | `make slvt-tile`, `make slvt-top`, `make eco-slvt-top` |
+| SLVT share | at most 32% of cells at each level | tile-12 0.2%; top-20 1.9% of 61,347 cells (top-19 2.2%) | eco-tile-04 0.2%; eco-top-03 2.3% | `make slvt-tile`, `make slvt-top`, `make eco-slvt-top` |
 | Flat timing | met at SS and FF | top-19: setup +7.4 ps at SS, hold +6.2 ps at FF | eco-top-03: setup +12.0 ps at SS, hold +8.5 ps at FF | runs/top-19-flat.txt, runs/eco-top-03-flat.txt |
 | Scan shift | every chain shifts | tile-12 4 chains; top-19 6 chains | eco-top-03 6 chains | `make scan-shift-top`, runs/top-19-checks.txt, runs/eco-top-03-checks.txt |
 | Four-state reset | no unknown control output after reset | RTL at `2c5e221`: none, in three reset runs. Routed netlists of tile-11 and top-19: none, in three reset runs | eco-top-03's netlists: none, in three reset runs | `make fourstate`, `make fourstate-netlist`, runs/top-19-checks.txt, runs/eco-top-03-checks.txt |
-| Clock report | latency and skew at ports and tile pins | top-19: tile pins within 38.2 ps at SS; clk port registers 459.8 to 502.3 ps at SS | eco-top-03: tile pins within 38.2 ps at SS; clk port registers 459.8 to 502.7 ps at SS | runs/top-19-checks.txt, runs/eco-top-03-clock.txt |
-| Load of the ECO | setup endpoints within 40 ps of zero at SS | tile-12 0; top-19 129 (2,910 cells is 5%) | | `make near-critical-top`, runs/top-19-checks.txt |
+| Clock report | latency and skew at ports and tile pins | top-20: tile pins within 28.5 ps at SS; clk port registers 448.1 to 499.7 ps at SS; the timing covers `aclk` up to 54.2 ps later than `clk` and 106.3 ps earlier at the pins | eco-top-03: tile pins within 38.2 ps at SS; clk port registers 459.8 to 502.7 ps at SS | runs/top-20-checks.txt, runs/eco-top-03-clock.txt |
+| Load of the ECO | setup endpoints within 40 ps of zero at SS | tile-12 0; top-20 121 (3,067 cells is 5%) | | `make near-critical-top`, runs/top-20-checks.txt |
 | A stage at 869 ps, routed tile (DR-11) | met | +49.8 ps (+89.8 ps at 909 ps) | | runs/tile-09 |
 | Core clock, tile, placed at SS | WNS no worse than -45 ps | +81.9 ps (+41.9 ps at 869 ps) | | runs/tile-05 |
 | Core clock, top, placed at SS | WNS no worse than -45 ps | -43.1 ps on the frozen RTL (top-13: -27.9 ps) | | runs/top-14 |
 | Top global route (DR-4) | no overflow in the channel and strip | 0 on every layer after 5 extra rounds, without the slot's region adjustments (top-14: 11) | | runs/top-16 |
 | Sustained import rate | 350 atoms per 1,000 cycles | 374 at 5 lanes | 374 at the raised clock | bench run `workload`, runs/tile-12-signoff.txt |
 | Tile size | about 27,000 cells | 35,408 cells routed, 31,781 synthesized, at 5 lanes | unchanged | runs/tile-09 |
-| Top size | about 16,000 cells | 44,086 synthesized from the repaired RTL (top-20); top-19: 61,304 cells routed without fill | eco-top-03: 61,329 | runs/top-20, runs/top-19, runs/eco-top-03 |
+| Top size | about 16,000 cells | top-20: 44,086 synthesized from the repaired RTL, 64,438 routed without fill | eco-top-03: 61,329 | runs/top-20, runs/top-19, runs/eco-top-03 |
 | Tile utilization | 52% | 55.0% routed | | runs/tile-08 |
 | Channel and strip width | at most 10 um | 9.984 um | unchanged | runs/top-10 |
 | Testbench | every run passes | 12 of 12 | 12 of 12 | sign-off `bench`, runs/tile-12-signoff.txt |
