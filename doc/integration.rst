@@ -146,7 +146,11 @@ charge up to 50 ps of that skew in either direction to every such path,
 as inter-clock uncertainty, so a chip may deliver ``aclk`` up to 50 ps
 late, as a divider flop does, or early. ``make clock-report-top`` gives
 the skew that the routed top's timing covers in each direction, the 50 ps
-plus the worst slack of the checks that the skew hurts.
+plus the worst slack of the checks that the skew hurts. On top-20's final
+database and extraction, in mode ``func``, that is ``aclk`` up to 54.2 ps
+later than ``clk`` at the pins, set by hold from ``clk`` to ``aclk`` at
+the fast corner (+4.2 ps), and up to 106.3 ps earlier, set by hold from
+``aclk`` to ``clk`` at the fast corner (+56.3 ps) (runs/top-20-checks.txt).
 
 .. list-table::
    :header-rows: 1

@@ -118,3 +118,41 @@ The routed top holds 64,438 instances without fill (top-19: 61,304), of
 which 19,453 are timing repair buffers. The top's GDS was written at
 19:06 UTC, 3 hours 46 minutes after synthesis began, with the clock tree
 stage's first attempt.
+
+Own checks
+----------
+
+Each ran by its ``make`` target on the final database, outside the full
+run, so none holds a key yet (``runs/top-20-checks.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make floorplan-check-top``
+     - all passed: gaps at most 9.984 um, pins on their edges, routing
+       at M7 and below, the spine stages in the channel
+   * - ``make slvt-top``
+     - 1.9% SLVT of 61,347 cells, limit 32%
+   * - ``make clock-report-top`` (6_final with its SPEF)
+     - PASS. ``clk`` port registers from 448.1 to 499.7 ps at SS, tile
+       pins within 28.5 ps. The timing covers ``aclk`` up to 54.2 ps
+       later than ``clk`` at the pins and up to 106.3 ps earlier
+   * - ``make near-critical-top``
+     - 121 setup endpoints within 40 ps of zero at SS (5% of the cells
+       is 3,067)
+   * - ``make fourstate-netlist`` (top-20 and tile-12)
+     - FOURSTATE PASS in all three reset runs
+   * - ``make scan-shift-top``
+     - PASS, 6 chains, the four tile chains through all 8 tiles
+
+The skew that the timing covers between ``clk`` and ``aclk``, with the
+50 ps that the constraints charge, comes from the worst inter-clock
+slacks in mode ``func``::
+
+   clk:aclk       setup     slow      99.4
+   clk:aclk       hold      fast       4.2
+   aclk:clk       setup     slow      11.7
+   aclk:clk       hold      fast      56.3
+   clock_report: skew at the pins covered: aclk up to 54.2 ps later than clk, up to 106.3 ps earlier

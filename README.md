@@ -93,8 +93,8 @@ ones with `--record`, whose rows stand in `runs/signoff.csv`.
 | Power on the workload, TT | (estimate 332 mW) | tile-12 54.3 mW; top-19 460.3 mW | eco-tile-04 55.6 mW; eco-top-03 472.0 mW | sign-off `power` |
 | SLVT share | at most 32% of cells at each level | tile-12 0.2%; top-20 1.9% of 61,347 cells (top-19 2.2%) | eco-tile-04 0.2%; eco-top-03 2.3% | `make slvt-tile`, `make slvt-top`, `make eco-slvt-top` |
 | Flat timing | met at SS and FF | top-19: setup +7.4 ps at SS, hold +6.2 ps at FF | eco-top-03: setup +12.0 ps at SS, hold +8.5 ps at FF | runs/top-19-flat.txt, runs/eco-top-03-flat.txt |
-| Scan shift | every chain shifts | tile-12 4 chains; top-19 6 chains | eco-top-03 6 chains | `make scan-shift-top`, runs/top-19-checks.txt, runs/eco-top-03-checks.txt |
-| Four-state reset | no unknown control output after reset | RTL at `2c5e221`: none, in three reset runs. Routed netlists of tile-11 and top-19: none, in three reset runs | eco-top-03's netlists: none, in three reset runs | `make fourstate`, `make fourstate-netlist`, runs/top-19-checks.txt, runs/eco-top-03-checks.txt |
+| Scan shift | every chain shifts | tile-12 4 chains; top-20 6 chains | eco-top-03 6 chains | `make scan-shift-top`, runs/top-20-checks.txt, runs/eco-top-03-checks.txt |
+| Four-state reset | no unknown control output after reset | RTL at `2c5e221`: none, in three reset runs. Routed netlists of tile-12 and top-20: none, in three reset runs | eco-top-03's netlists: none, in three reset runs | `make fourstate`, `make fourstate-netlist`, runs/top-20-checks.txt, runs/eco-top-03-checks.txt |
 | Clock report | latency and skew at ports and tile pins | top-20: tile pins within 28.5 ps at SS; clk port registers 448.1 to 499.7 ps at SS; the timing covers `aclk` up to 54.2 ps later than `clk` and 106.3 ps earlier at the pins | eco-top-03: tile pins within 38.2 ps at SS; clk port registers 459.8 to 502.7 ps at SS | runs/top-20-checks.txt, runs/eco-top-03-clock.txt |
 | Load of the ECO | setup endpoints within 40 ps of zero at SS | tile-12 0; top-20 121 (3,067 cells is 5%) | | `make near-critical-top`, runs/top-20-checks.txt |
 | A stage at 869 ps, routed tile (DR-11) | met | +49.8 ps (+89.8 ps at 909 ps) | | runs/tile-09 |
