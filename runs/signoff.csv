@@ -1,21 +1,23 @@
 name,figure,value
-cmu,bench_atoms_per_kcycle,373
-cmu,bench_cycles,12533
+cmu,bench_atoms_per_kcycle,374
+cmu,bench_cycles,12485
+cmu,bench_drain_cycles,4178
+cmu,bench_interleaved_atoms_per_kcycle,500
 cmu,bench_sorted_atoms_per_kcycle,90
-cmu,bench_window_end_ns,7385
+cmu,bench_window_end_ns,7359
 cmu,bench_window_start_ns,86
-cmu,cell_area_um2,7500.26
+cmu,cell_area_um2,7791.29
 cmu,core_area_um2,180133
 cmu,die_area_um2,181192
 cmu,excepted_endpoints,0
 cmu,exceptions,2
-cmu,hold_slack_ns,0.008795
+cmu,hold_slack_ns,0.003184
 cmu,period_ns,0.909
-cmu,power_mw,460.35
-cmu,setup_slack_ns,0.007446
-cmu,synth_cells,42927
-cmu,timed_endpoints,33570
-cmu,wire_length_um,407745
+cmu,power_mw,461.531
+cmu,setup_slack_ns,0.010738
+cmu,synth_cells,44078
+cmu,timed_endpoints,34518
+cmu,wire_length_um,373327
 cmu_eco,bench_atoms_per_kcycle,373
 cmu_eco,bench_cycles,12533
 cmu_eco,bench_sorted_atoms_per_kcycle,90

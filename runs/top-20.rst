@@ -156,3 +156,49 @@ slacks in mode ``func``::
    aclk:clk       setup     slow      11.7
    aclk:clk       hold      fast      56.3
    clock_report: skew at the pins covered: aclk up to 54.2 ps later than clk, up to 106.3 ps earlier
+
+Sign-off
+--------
+
+The whole sign-off run with ``--record`` (``runs/top-20-signoff.txt``,
+1 hour 3 minutes with ``-j 8``) passes::
+
+   SIGNOFF PASS cmu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It reads setup +10.7 ps at SS and hold +3.2 ps at FF, 461.5 mW on the
+workload, port skew 28.2 ps for ``clk`` at SS (limit 45.5 ps), the worst
+slew 0.268 ns, and IR drop of 1.48% on VDD and 2.16% on VSS against the
+command's 2.5%. The project's IR budget splits that 2.5% into 0.5% for
+the tile and 2.0% for the top (design review, R2-1), and on VSS it
+misses::
+
+   ir_budget: pass: VDD tile 0.412% (at most 0.5), top 1.484% (at most 2.0), sum 1.897% (at most 2.5)
+   ir_budget: FAIL: VSS tile 0.356% (at most 0.5), top 2.157% (at most 2.0), sum 2.512% (at most 2.5)
+
+The worst VSS drop, 15.1 mV at ``wire11090`` (88.128, 259.74), lies at
+the east end of the VSS rail at y = 259.74 um in the repeater island
+between the northern tiles, where clock repeaters stand: the rail on
+which eco-top-01 read 2.07% at the ECO's power, and which eco-top-02
+relieved by moving two repeaters to decap-only rows. top-19 read 1.98%
+there at 1.10 GHz. The miss stands in ``signoff/pending``. No attempt has
+been made on top-20 yet; the next is a rule in the closing round that
+finds the clock repeaters at the loaded end of such a rail and moves
+them, which would then serve both revisions.
+
+Flat timing has not been run on top-20.
+
+The ECO
+-------
+
+``make eco-top`` ran the 1.15 GHz timing ECO on top-20 at 869.5 ps with
+no move list, after one stop: the stage's key refused the empty
+``ECO_MOVES_TCL`` setting (commit ``84d2555`` leaves it out)::
+
+   eco: before slow setup WNS -28.8 ps, TNS -501.8 ps, hold WNS 5.4 ps
+   eco: after Vt swaps slow setup WNS 3.1 ps, TNS 0.0 ps, hold WNS 5.4 ps
+   eco: 20 cells added, 1 resized, 101 swapped to another threshold voltage, 0 removed
+   final: slow setup WNS 5.7 ps, TNS 0.0 ps, hold WNS 23.8 ps
+   final: fast setup WNS 173.3 ps, TNS 0.0 ps, hold WNS 7.8 ps
+
+It touched 122 of 64,438 instances (0.19%, ``scripts/eco_share.py``).
+Its sign-off run and its own checks have not been made.

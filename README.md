@@ -33,13 +33,17 @@ Where each level stands:
   gives SIGNOFF PASS (runs/tile-12).
 - Top, 1.10 GHz: top-20, the top from synthesis on the repaired RTL and
   tile-12's views, with top-19's outline, pins, grid and flow, is routed
-  through the closing round and the swap stage: the final report gives
-  +9.0 ps setup at SS and +4.2 ps hold at FF, and its own checks that
-  have run pass (runs/top-20). Its sign-off run had not ended when these
-  records were written.
-- Top, 1.15 GHz: the ECO on top-20 has not been made.
+  through the closing round and the swap stage, and gives SIGNOFF PASS
+  with `--record`, 29 passed: setup +10.7 ps at SS and hold +3.2 ps at
+  FF. Its own checks pass but one: the IR budget's VSS split misses,
+  2.157% at the top against 2.0% and 2.512% in sum against 2.5%, which
+  `signoff/pending` lists (runs/top-20).
+- Top, 1.15 GHz: the ECO on top-20 (eco-top-04) has been built at
+  869.5 ps, touching 122 of 64,438 instances (0.19%), with +5.7 ps setup
+  at SS in its final report, and has not been signed off.
 
-Neither revision of the top is signed off on the current RTL. top-19 and
+So the 1.15 GHz revision of the top is not signed off on the current
+RTL, and the 1.10 GHz revision misses one of the project's own checks. top-19 and
 its ECO eco-top-03 were signed off on the top's RTL before `6fd5983`, the
 ECO at 869.6 ps. They stay in runs/ with their sign-off runs, and the
 table below gives their figures where the current top has none yet.
@@ -47,8 +51,7 @@ eco-top-03's move list (`eco/cmu_eco_moves.tcl`, two clock repeaters
 moved off an IR-limited rail, runs/eco-top-02) ran at commit `ca66ab5`
 and names top-19's cells. It stays in the tree, outside the build, and
 the top's ECO takes a move list only when `ECO_TOP_MOVES` names one.
-`signoff/pending` holds no row, because no sign-off run on the current
-RTL has missed a target.
+`signoff/pending` holds that one row.
 
 ## Release 1.0
 
@@ -74,7 +77,7 @@ be lost, the run starts again from empty.
 
 Each figure names the run that made it and the commit of the flow that
 built that run's database. The 1.10 GHz revision is tile-12 and the top
-top-20, which is routed but not yet signed off; the 1.15 GHz revision is eco-tile-04
+top-20; the 1.15 GHz revision is eco-tile-04
 and the ECO on top-20. Where top-20 has no figure yet, the top's figures
 are those of top-19 and its ECO eco-top-03, signed off on the top's RTL
 before `6fd5983`, and are marked so. A revision's sign-off runs are the
@@ -83,16 +86,16 @@ ones with `--record`, whose rows stand in `runs/signoff.csv`.
 | Target | Specification | 1.10 GHz revision | 1.15 GHz revision (ECO) | Runs and commits |
 |---|---|---|---|---|
 | Core clock, tile, routed | 909 ps; 869.5 ps in the ECO | setup +68.8 ps at SS, hold +10.4 ps at FF | setup +29.3 ps, hold +10.4 ps (nothing repaired) | runs/tile-12 (`2c5e221`; the layout of tile-10 at `c0036bd`) |
-| Core clock, top, routed, both modes | 909 ps; 869.5 ps in the ECO | top-20, final report: setup +9.0 ps at SS, hold +4.2 ps at FF. top-19, earlier RTL, sign-off: +7.4 ps, +8.8 ps | eco-top-03, earlier RTL, at 869.6 ps: setup +12.0 ps at SS, hold +8.5 ps at FF | runs/top-20, runs/top-19 (`ca66ab5`), runs/eco-top-03 (`ca66ab5`) |
+| Core clock, top, routed, both modes | 909 ps; 869.5 ps in the ECO | top-20: setup +10.7 ps at SS, hold +3.2 ps at FF (final report +9.0 ps, +4.2 ps) | eco-top-03, earlier RTL, at 869.6 ps: setup +12.0 ps at SS, hold +8.5 ps at FF | runs/top-20 (`84d2555`), runs/eco-top-03 (`ca66ab5`) |
 | Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 passed with `--record`, on the twelve bench runs and the repaired top RTL | SIGNOFF PASS, 29 passed with `--record`, frozen and the period goal among them | runs/tile-12-signoff.txt, runs/eco-tile-04-signoff.txt |
-| Top sign-off, both modes | SIGNOFF PASS | top-20: not run. top-19, earlier RTL: SIGNOFF PASS, 29 passed with `--record`; a second run without it, 30 passed | eco-top-03, earlier RTL: SIGNOFF PASS, 30 passed with `--record`; a second run without it, 31 passed | runs/top-19-signoff.txt and -confirm.txt, runs/eco-top-03-signoff.txt and -confirm.txt |
+| Top sign-off, both modes | SIGNOFF PASS | top-20: SIGNOFF PASS, 29 passed with `--record`, goals among them | eco-top-03, earlier RTL: SIGNOFF PASS, 30 passed with `--record`; a second run without it, 31 passed | runs/top-20-signoff.txt, runs/eco-top-03-signoff.txt and -confirm.txt |
 | Instances touched by the ECO | at most 5% at each level | | tile 0 of 37,251 (0.00%, eco-tile-04); top, eco-top-03 on top-19: 69 of 61,304 (0.11%) | runs/tile-12, runs/eco-top-03, `scripts/eco_share.py` |
-| Port skew at the top | at most 5% of the period (45.5 ps; 43.5 ps) | top-19: 30.6 ps at SS | eco-top-03: 30.9 ps at SS | sign-off `clocks` |
-| Slew | at most 0.32 ns data, 60 ps clock | top-19: 0.280 ns; clock 31.3 ps | eco-top-03: 0.282 ns; clock 31.3 ps | sign-off `electrical`, `clocks` |
-| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% on each rail | tile-11 and top-19: VDD 0.41% + 1.38% = 1.79%, VSS 0.36% + 1.98% = 2.34% | eco-tile-03 and eco-top-03: VDD 0.42% + 1.09% = 1.51%, VSS 0.36% + 1.51% = 1.87% | `scripts/ir_budget.py` on the sign-off reports |
-| Power on the workload, TT | (estimate 332 mW) | tile-12 54.3 mW; top-19 460.3 mW | eco-tile-04 55.6 mW; eco-top-03 472.0 mW | sign-off `power` |
+| Port skew at the top | at most 5% of the period (45.5 ps; 43.5 ps) | top-20: 28.2 ps at SS | eco-top-03: 30.9 ps at SS | sign-off `clocks` |
+| Slew | at most 0.32 ns data, 60 ps clock | top-20: 0.259 ns at SS, 0.268 ns at FF | eco-top-03: 0.282 ns; clock 31.3 ps | sign-off `electrical`, `clocks` |
+| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% on each rail | tile-12 and top-20: VDD 0.41% + 1.48% = 1.90%, VSS 0.36% + 2.16% = 2.51%, a miss (`signoff/pending`) | eco-tile-03 and eco-top-03: VDD 0.42% + 1.09% = 1.51%, VSS 0.36% + 1.51% = 1.87% | `scripts/ir_budget.py` on the sign-off reports |
+| Power on the workload, TT | (estimate 332 mW) | tile-12 54.3 mW; top-20 461.5 mW | eco-tile-04 55.6 mW; eco-top-03 472.0 mW | sign-off `power` |
 | SLVT share | at most 32% of cells at each level | tile-12 0.2%; top-20 1.9% of 61,347 cells (top-19 2.2%) | eco-tile-04 0.2%; eco-top-03 2.3% | `make slvt-tile`, `make slvt-top`, `make eco-slvt-top` |
-| Flat timing | met at SS and FF | top-19: setup +7.4 ps at SS, hold +6.2 ps at FF | eco-top-03: setup +12.0 ps at SS, hold +8.5 ps at FF | runs/top-19-flat.txt, runs/eco-top-03-flat.txt |
+| Flat timing | met at SS and FF | top-20: not run yet. top-19, earlier RTL: setup +7.4 ps at SS, hold +6.2 ps at FF | eco-top-03: setup +12.0 ps at SS, hold +8.5 ps at FF | runs/top-19-flat.txt, runs/eco-top-03-flat.txt |
 | Scan shift | every chain shifts | tile-12 4 chains; top-20 6 chains | eco-top-03 6 chains | `make scan-shift-top`, runs/top-20-checks.txt, runs/eco-top-03-checks.txt |
 | Four-state reset | no unknown control output after reset | RTL at `2c5e221`: none, in three reset runs. Routed netlists of tile-12 and top-20: none, in three reset runs | eco-top-03's netlists: none, in three reset runs | `make fourstate`, `make fourstate-netlist`, runs/top-20-checks.txt, runs/eco-top-03-checks.txt |
 | Clock report | latency and skew at ports and tile pins | top-20: tile pins within 28.5 ps at SS; clk port registers 448.1 to 499.7 ps at SS; the timing covers `aclk` up to 54.2 ps later than `clk` and 106.3 ps earlier at the pins | eco-top-03: tile pins within 38.2 ps at SS; clk port registers 459.8 to 502.7 ps at SS | runs/top-20-checks.txt, runs/eco-top-03-clock.txt |
