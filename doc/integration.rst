@@ -10,8 +10,9 @@ the specification (Jekabpils-CMU specification). This guide gives what
 the block needs from the chip around it and what the hand-off contains.
 
 The tile is signed off in both revisions, tile-12 at 1.10 GHz and its
-ECO eco-tile-04 at 1.15 GHz. The top is being laid out again from the
-repaired RTL of commit ``6fd5983`` (top-20) and is not signed off. The
+ECO eco-tile-04 at 1.15 GHz. The top laid out again from the repaired
+RTL of commit ``6fd5983``, top-20, gives SIGNOFF PASS at 1.10 GHz but
+misses the IR budget's VSS split, and its ECO is not yet signed off. The
 top's figures below are those of top-19, the top signed off on the RTL
 before that commit, where top-20 has none yet. The README's targets table
 gives the state of every target and the run that measured it.
