@@ -35,16 +35,17 @@ Where each level stands:
   tile-12's views, with top-19's outline, pins, grid and flow, is routed
   through the closing round and the swap stage, and gives SIGNOFF PASS
   with `--record`, 29 passed: setup +10.7 ps at SS and hold +3.2 ps at
-  FF. Its own checks pass but one: the IR budget's VSS split misses,
-  2.157% at the top against 2.0% and 2.512% in sum against 2.5%, which
-  `signoff/pending` lists (runs/top-20).
+  FF. Its own checks that have run pass but one: the IR budget's VSS
+  split misses, 2.157% at the top against 2.0% and 2.512% in sum against
+  2.5%, which `signoff/pending` lists. Flat timing has not run on it
+  (runs/top-20).
 - Top, 1.15 GHz: the ECO on top-20 (eco-top-04) has been built at
   869.5 ps, touching 122 of 64,438 instances (0.19%), with +5.7 ps setup
   at SS in its final report, and has not been signed off.
 
 So the 1.15 GHz revision of the top is not signed off on the current
-RTL, and the 1.10 GHz revision misses one of the project's own checks. top-19 and
-its ECO eco-top-03 were signed off on the top's RTL before `6fd5983`, the
+RTL, and the 1.10 GHz revision misses one of the project's own checks.
+top-19 and its ECO eco-top-03 were signed off on the top's RTL before `6fd5983`, the
 ECO at 869.6 ps. They stay in runs/ with their sign-off runs, and the
 table below gives their figures where the current top has none yet.
 eco-top-03's move list (`eco/cmu_eco_moves.tcl`, two clock repeaters
