@@ -123,6 +123,15 @@ clock-report-top:
 	  openroad -threads $(TIMING_THREADS) -no_init -no_splash -exit scripts/clock_report.tcl \
 	  2>&1 | tee $(CLOCK_WORK)/cmu.log
 
+# The closing round's rule on the repeater islands' rails, on a final
+# database: fails where the rule would move a cell
+ISLAND_ODB ?= $(CURDIR)/build/cmu/results/asap7/cmu/base/6_final.odb
+
+.PHONY: island-rails-top
+
+island-rails-top:
+	ISLAND_ODB=$(ISLAND_ODB) openroad -no_init -no_splash -exit scripts/island_rails_check.tcl
+
 # Setup endpoints within 40 ps of zero at the slow corner, the load of the
 # raised clock's timing ECO
 

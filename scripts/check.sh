@@ -192,6 +192,8 @@ if [ "$full" -eq 1 ]; then
     step eco-fourstate-netlist keyed_check eco-fourstate-netlist "top-eco" "$(ls tb/* scripts/fourstate*)" \
       make fourstate-netlist FOURSTATE_TOP_NETLIST="$PWD/$top_eco/6_final.v" \
       FOURSTATE_TILE_NETLIST="$PWD/$tile_eco/6_final.v" FOURSTATE_NETLIST_WORK="$PWD/build/checks/fourstate-netlist-eco"
+    step eco-island-rails keyed_check eco-island-rails "top-eco" "scripts/island_rails_check.tcl flow/cmu/island_rails.tcl" \
+      make island-rails-top ISLAND_ODB="$PWD/$top_eco/6_final.odb"
   }
   group top-eco top_eco
   top_eco_pid=$last_group
@@ -205,6 +207,8 @@ if [ "$full" -eq 1 ]; then
     step scan-shift-top keyed_check scan-shift-top top-gds "scripts/scan_shift.py" make scan-shift-top
     step clock-report-top keyed_check clock-report-top top-gds "scripts/clock_report.tcl" \
       make clock-report-top CLOCK_TOP_ODB="$PWD/$top_final.odb" CLOCK_TOP_SPEF="$PWD/$top_final.spef"
+    step island-rails-top keyed_check island-rails-top top-gds "scripts/island_rails_check.tcl flow/cmu/island_rails.tcl" \
+      make island-rails-top ISLAND_ODB="$PWD/$top_final.odb"
   }
   group top-checks top_checks
   top_checks_pid=$last_group

@@ -16,8 +16,6 @@ gds = "build/cmu/results/asap7/cmu/eco/6_final.gds"
 [frozen]
 start = "build/cmu/results/asap7/cmu/base/6_final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["wire10887", "wire10901"]
-reason = "The ECO moves two clock repeaters of the frozen tree, wire10887 and wire10901, from the east end of a VSS rail in the repeater island between the northern tiles to two decap-only rows at the island's west end (eco/cmu_eco_moves.tcl). At the 1.15 GHz power that rail's end read the top's worst VSS drop, 2.07% against the top's 2.0% share (Jekabpils-CMU design review, R2-1). Each keeps its master, its driver and its loads, so the tree's cells and sinks stay those of the frozen top; only these two places differ, by 3.2 and 4.2 um in x and 1.9 and 1.1 um in y."
 
 # The raised clock, 1.15 GHz
 [[goal]]

@@ -23,7 +23,9 @@
 #
 # The round first moves a clock buffer that stands far from all its loads,
 # where those loads' slew is high, to their centre (step 0, tree_moves.tcl),
-# and puts a test_mode gate at each scan_out port (scan_out_gate.tcl),
+# spreads the clock drivers of the repeater islands over their rails
+# (island_rails.tcl: top-20's worst drop lay on an island rail that held
+# six), and puts a test_mode gate at each scan_out port (scan_out_gate.tcl),
 # since the stitch drives the ports from the chains' last flops and five of
 # them take no reset. It then works in this order,
 # each step only where the extracted routes show a miss:
@@ -166,13 +168,21 @@ remove_fillers
 set masters [cmu_masters $block]
 
 # 0. A clock buffer far from all its loads, with slow loads on the
-#    extracted routes, moves to their centre (tree_moves.tcl). Then each
+#    extracted routes, moves to their centre (tree_moves.tcl). Clock
+#    drivers beyond two on a rail of a repeater island swap places with
+#    other cells of their outline (island_rails.tcl). Then each
 #    scan_out port gets its test_mode gate, with a test_mode branch of its
 #    own (scan_out_gate.tcl).
 source [file join [file dirname [info script]] tree_moves.tcl]
 set tree_moved [cmu_tree_far_buffers $block \
   [cmu_close_setting CMU_CLOSE_TREE_DISTANCE 40] [cmu_close_setting CMU_CLOSE_TREE_SLEW 150]]
 puts "close: [dict size $tree_moved] tree buffers moved"
+# No rail of a repeater island carries more than two clock drivers
+# (island_rails.tcl); the others swap places with cells that drive no
+# clock, nearer the island's straps.
+source [file join [file dirname [info script]] island_rails.tcl]
+set rail_moved [cmu_island_rail_swaps $block [cmu_close_setting CMU_CLOSE_RAIL_DRIVERS 2]]
+puts "close: [dict size $rail_moved] island cells swapped"
 source [file join [file dirname [info script]] scan_out_gate.tcl]
 cmu_gate_scan_outputs $block AND2x4_ASAP7_75t_L BUFx4_ASAP7_75t_R [cmu_close_setting CMU_GATE_HOP 80]
 # The gates and the moves are made in the database, outside the resizer,
@@ -183,7 +193,12 @@ cmu_gate_scan_outputs $block AND2x4_ASAP7_75t_L BUFx4_ASAP7_75t_R [cmu_close_set
 # which take the estimate too. Read with their extracted wires, the moved
 # buffer's input net kept its old short wire and its output net lost its
 # long one, so the subtree's clock read early, and the hold repair of the
-# fourth attempt on top-19 answered 42 endpoints with 50 buffers.
+# fourth attempt on top-19 answered 42 endpoints with 50 buffers. The
+# island's swaps keep their nets' extracted wires: each cell moves by a
+# few microns, and on the placement estimate the upper tree nets that
+# drive the swapped clock drivers moved the clock of their subtrees, so
+# that the first closing round of top-21 inserted 154 hold buffers
+# against top-20's 86, and its detailed route stalled at 600 violations.
 set moved_nets {}
 foreach inst [dict values $tree_moved] {
   foreach iterm [$inst getITerms] {
@@ -193,6 +208,7 @@ foreach inst [dict values $tree_moved] {
     }
   }
 }
+set moved_nets [lsort -unique $moved_nets]
 if {[llength $moved_nets]} {
   puts "close: nets of the moved buffers, on the placement estimate: $moved_nets"
   cmu_close_spef_without $::env(RESULTS_DIR)/5_route.spef $moved_nets $::env(RESULTS_DIR)/6_1_close_moved.spef
@@ -352,7 +368,7 @@ puts "close: [dict get $changes added] cells added, [dict get $changes resized] 
 if {[dict get $changes removed]} {
   utl::error FLW 971 "close.tcl: [dict get $changes removed] cells were removed, which the round does not allow"
 }
-cmu_reroute_moved $block [dict merge [dict get $changes moved] $tree_moved] close {} $high_nets
+cmu_reroute_moved $block [dict merge [dict get $changes moved] $tree_moved $rail_moved] close {} $high_nets
 
 # Fill, and connect the new cells to the grid
 filler_placement $::env(FILL_CELLS)

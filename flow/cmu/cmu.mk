@@ -70,8 +70,9 @@ route-top: grt-top
 # the closed database and the final report's extraction of it as
 # 6_1_close.odb and 6_1_close.spef, since the swap stage rewrites both.
 close-top: route-top
-	$(call top_stage,top-close,top-route,$(call TOP_HOOKS,close_extract.tcl close.tcl pre_final_report.tcl) \
-	  $(CURDIR)/flow/final_report.tcl,$(TOP_RESULTS)/6_1_close.odb $(TOP_RESULTS)/6_1_close.spef $(TOP_RESULTS)/6_final.sdc) \
+	$(call top_stage,top-close,top-route,$(call TOP_HOOKS,close_extract.tcl close.tcl pre_final_report.tcl \
+	  tree_moves.tcl island_rails.tcl geometry.tcl scan_out_gate.tcl tile_margin.tcl routing_layers.tcl) \
+	  $(CURDIR)/flow/final_report.tcl $(CURDIR)/flow/report_slack.tcl $(CURDIR)/flow/reroute.tcl,$(TOP_RESULTS)/6_1_close.odb $(TOP_RESULTS)/6_1_close.spef $(TOP_RESULTS)/6_final.sdc) \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cmu/close_extract.tcl RUN_LOG_NAME_STEM=6_1_close_extract '&&' \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cmu/close.tcl RUN_LOG_NAME_STEM=6_1_close '&&' \
 	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc '&&' \
