@@ -179,6 +179,15 @@ the test or run that covers the fault and whether it has run.
        and passes: VDD 0.42% + 1.10% = 1.52%, VSS 0.36% + 1.51% = 1.87%.
        runs/eco-top-03, the same moves on top-19, passes with VDD 0.42% +
        1.09% = 1.51% and VSS 0.36% + 1.51% = 1.87%.
+       On the repaired RTL, runs/top-20 missed on VSS: 0.356% + 2.157%
+       = 2.512%, on the same rail, which held six clock drivers. The
+       closing round now keeps every island rail to at most two clock
+       drivers, swapping the others with cells of the same outline
+       nearer the island's strap (``flow/cmu/island_rails.tcl``), and
+       ``make island-rails-top`` fails on a database where the rule
+       would still move a cell. runs/top-21, top-20 closed again with
+       the rule, passes with VDD 0.412% + 0.945% = 1.357% and VSS
+       0.356% + 1.123% = 1.479%.
        The grid itself was not widened.
    * - R2-2
      - ``rst_n`` low for one ``clk`` cycle at an edge without an

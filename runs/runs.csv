@@ -65,3 +65,5 @@ tile-12,cmu_tile,6_final,68.8,0.0,10.4,0,0,12125.0,35408
 eco-tile-04,cmu_tile,eco 6_final (869.5 ps),29.3,0.0,10.4,0,0,12125.0,35408
 top-20,cmu,6_final (closing round and close_swap),9.0,0.0,4.2,0,0,180133,64438
 eco-top-04,cmu,eco 6_final (869.5 ps; final report),5.7,0.0,7.8,0,n/a,180133,n/a
+top-21,cmu,6_final (closing round with the island rule and close_swap),5.8,0.0,4.4,0,0,180133,64438
+eco-top-05,cmu,eco 6_final (869.5 ps; final report),3.3,0.0,7.8,0,0,180133,64456

@@ -11,13 +11,13 @@ cmu,core_area_um2,180133
 cmu,die_area_um2,181192
 cmu,excepted_endpoints,0
 cmu,exceptions,2
-cmu,hold_slack_ns,0.003184
+cmu,hold_slack_ns,0.003484
 cmu,period_ns,0.909
-cmu,power_mw,461.531
-cmu,setup_slack_ns,0.010738
+cmu,power_mw,461.522
+cmu,setup_slack_ns,0.008488
 cmu,synth_cells,44078
 cmu,timed_endpoints,34518
-cmu,wire_length_um,373327
+cmu,wire_length_um,373393
 cmu_eco,bench_atoms_per_kcycle,373
 cmu_eco,bench_cycles,12533
 cmu_eco,bench_sorted_atoms_per_kcycle,90
