@@ -198,7 +198,8 @@ cmu_gate_scan_outputs $block AND2x4_ASAP7_75t_L BUFx4_ASAP7_75t_R [cmu_close_set
 # few microns, and on the placement estimate the upper tree nets that
 # drive the swapped clock drivers moved the clock of their subtrees, so
 # that the first closing round of top-21 inserted 154 hold buffers
-# against top-20's 86, and its detailed route stalled at 600 violations.
+# against top-20's 86, and its detailed route still held 631 violations
+# after seven passes of about ten minutes each.
 set moved_nets {}
 foreach inst [dict values $tree_moved] {
   foreach iterm [$inst getITerms] {

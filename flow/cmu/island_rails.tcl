@@ -1,15 +1,16 @@
 # Clock drivers on the rails of the repeater islands
 #
 # Each island (geometry.tcl) is 24 rows of about 5.7 um in the gap between
-# two northern tiles, and each of its M1 rails is fed from a single M5
-# strap of its net that crosses the island near its west end. A clock
+# two northern tiles, and each of its M1 and M2 rails is fed from a single
+# M5 strap of its net that crosses the island near its west end. A clock
 # driver switches every cycle and draws more current than any other cell
 # there, and its rail carries that current to the strap alone. On top-20's
 # sign-off run (ir, VSS) the rail at y = 259.74 um held six clock drivers
 # (the band's gap repeaters among them) and read the top's worst drop,
-# 2.157% at its east end, 3.9 um from the strap, against 0.69% at the
-# strap; the rail at y = 259.20 um with two read 0.77%, and the island's
-# other rails 0.27% to 1.07%.
+# 2.157% at its east end, 3.9 um from the strap, against 0.99% at the
+# strap; the VSS rail at y = 254.34 um with three read 1.53%, the one at
+# y = 259.20 um with two 1.10%, and the island's other VSS rails 0.39% to
+# 0.79%.
 #
 # So no rail of an island carries more than max_drivers clock drivers
 # (buffers of x12 or stronger whose output net is a clock net). While a
