@@ -18,23 +18,25 @@ cmu,setup_slack_ns,0.008488
 cmu,synth_cells,44078
 cmu,timed_endpoints,34518
 cmu,wire_length_um,373393
-cmu_eco,bench_atoms_per_kcycle,373
-cmu_eco,bench_cycles,12533
+cmu_eco,bench_atoms_per_kcycle,374
+cmu_eco,bench_cycles,12485
+cmu_eco,bench_drain_cycles,4178
+cmu_eco,bench_interleaved_atoms_per_kcycle,500
 cmu_eco,bench_sorted_atoms_per_kcycle,90
-cmu_eco,bench_window_end_ns,7385
+cmu_eco,bench_window_end_ns,7359
 cmu_eco,bench_window_start_ns,86
-cmu_eco,cell_area_um2,7502.08
+cmu_eco,cell_area_um2,7792.6
 cmu_eco,core_area_um2,180133
 cmu_eco,die_area_um2,181192
 cmu_eco,excepted_endpoints,0
 cmu_eco,exceptions,2
-cmu_eco,hold_slack_ns,0.008518
-cmu_eco,period_ns,0.8696
-cmu_eco,power_mw,472.005
-cmu_eco,setup_slack_ns,0.011991
-cmu_eco,synth_cells,42927
-cmu_eco,timed_endpoints,33570
-cmu_eco,wire_length_um,407771
+cmu_eco,hold_slack_ns,0.007751
+cmu_eco,period_ns,0.8695
+cmu_eco,power_mw,473.221
+cmu_eco,setup_slack_ns,0.00332
+cmu_eco,synth_cells,44078
+cmu_eco,timed_endpoints,34518
+cmu_eco,wire_length_um,373392
 cmu_tile,bench_atoms_per_kcycle,374
 cmu_tile,bench_cycles,12485
 cmu_tile,bench_drain_cycles,4178
