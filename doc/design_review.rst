@@ -187,7 +187,9 @@ the test or run that covers the fault and whether it has run.
        ``make island-rails-top`` fails on a database where the rule
        would still move a cell. runs/top-21, top-20 closed again with
        the rule, passes with VDD 0.412% + 0.945% = 1.357% and VSS
-       0.356% + 1.123% = 1.479%.
+       0.356% + 1.123% = 1.479%, and its ECO eco-top-05 (runs/top-21)
+       with VDD 0.420% + 0.986% = 1.406% and VSS 0.362% +
+       1.172% = 1.534%.
        The grid itself was not widened.
    * - R2-2
      - ``rst_n`` low for one ``clk`` cycle at an edge without an

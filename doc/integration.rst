@@ -10,11 +10,9 @@ the specification (Jekabpils-CMU specification). This guide gives what
 the block needs from the chip around it and what the hand-off contains.
 
 The tile is signed off in both revisions, tile-12 at 1.10 GHz and its
-ECO eco-tile-04 at 1.15 GHz. The top laid out again from the repaired
-RTL of commit ``6fd5983``, top-20, gives SIGNOFF PASS at 1.10 GHz but
-misses the IR budget's VSS split, and its ECO is not yet signed off. The
-top's figures below are those of top-19, the top signed off on the RTL
-before that commit, where top-20 has none yet. The README's targets table
+ECO eco-tile-04 at 1.15 GHz. The top laid out from the repaired RTL of
+commit ``6fd5983`` is signed off in both revisions, top-21 at 1.10 GHz
+and its ECO eco-top-05 at 1.15 GHz. The README's targets table
 gives the state of every target and the run that measured it.
 
 Outline and pins
@@ -94,20 +92,15 @@ Your bump plan must put a bump of the right rail on every pad. The
 specification's budget for static drop is 2.5% per rail, split as 0.5%
 inside the tile and 2.0% on the top, and its estimate of the power is
 about 192 mW in the 64 macros and 140 mW of logic at 1.10 GHz, with the
-logic at about 146 mW at 1.15 GHz. The tile's own drop was 0.41% on VDD
-and 0.36% on VSS (runs/tile-09). From this bump array the routed top of
-runs/top-13 dropped 1.91% on VDD and 0.79% on VSS at 1.10 GHz, with a
-power of 460.2 mW on the workload, so the sum stayed within 2.5% on each
-rail. runs/top-14 dropped 3.90% on VDD on the same bumps, in the strip's
-first row above tiles 6 and 7, whose VDD rail the grid's straps did not
-reach. runs/top-16, whose straps reach that rail,
-drops 1.38% on VDD and 1.98% on VSS (460.4 mW), both worst in the
-repeater island between the northern tiles, so the sum stays within 2.5%
-on each rail; runs/top-18 dropped the same, and runs/top-19, on the RTL
-before the repair, drops 1.38% on VDD and 1.98% on VSS. At the 1.15 GHz power the
-ECO revision's top drops 1.09% on VDD and 1.51% on VSS (runs/eco-top-03), after its ECO moved two clock
-repeaters off the end of the island's most loaded VSS rail (runs/eco-top-01
-read 2.07% there; runs/eco-top-02 1.51%).
+logic at about 146 mW at 1.15 GHz. The tile's own drop is 0.41% on VDD and
+0.36% on VSS (tile-12, runs/tile-12). From this bump array the routed
+top of the 1.10 GHz revision drops 0.94% on VDD and 1.12% on VSS with
+461.5 mW on the workload (runs/top-21), and that of the 1.15 GHz
+revision 0.99% and 1.17% with 473.2 mW (runs/top-21, eco-top-05), so
+the sum stays within 2.5% on each rail in both. The drop was worst where
+clock drivers shared an M1 rail of a repeater island between the
+northern tiles, each of whose rails one M5 strap feeds: the closing
+round keeps each such rail to at most two clock drivers.
 
 The library corners are those of the ASAP7 standard cells.
 
@@ -147,11 +140,14 @@ charge up to 50 ps of that skew in either direction to every such path,
 as inter-clock uncertainty, so a chip may deliver ``aclk`` up to 50 ps
 late, as a divider flop does, or early. ``make clock-report-top`` gives
 the skew that the routed top's timing covers in each direction, the 50 ps
-plus the worst slack of the checks that the skew hurts. On top-20's final
-database and extraction, in mode ``func``, that is ``aclk`` up to 54.2 ps
+plus the worst slack of the checks that the skew hurts. On top-21's final
+database and extraction, in mode ``func``, that is ``aclk`` up to 54.4 ps
 later than ``clk`` at the pins, set by hold from ``clk`` to ``aclk`` at
-the fast corner (+4.2 ps), and up to 106.3 ps earlier, set by hold from
-``aclk`` to ``clk`` at the fast corner (+56.3 ps) (runs/top-20-checks.txt).
+the fast corner (+4.4 ps), and up to 106.0 ps earlier, set by hold from
+``aclk`` to ``clk`` at the fast corner (+56.0 ps) (runs/top-21-checks.txt).
+On eco-top-05 it is ``aclk`` up to 57.8 ps later and up to 80.9 ps
+earlier (runs/eco-top-05-checks.txt). A chip that serves both revisions
+keeps ``aclk`` within 54.4 ps later and 80.9 ps earlier than ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -180,13 +176,13 @@ own insertion delay. The top balances each tile's clock pin to the top's
 registers with a buffer and a delay chain, and the tile's registers are
 balanced to the tile's clock pin.
 
-In runs/top-19, on the RTL before the repair, the mean latency of ``clk`` over all
-7,654 registers of the top is 491.0 ps at the slow corner and 320.1 ps at
-the fast corner. The ``clk`` port registers range from 459.8 to 502.3 ps
-at the slow corner, within the specification's port skew at every
-corner, and the ``aclk`` port registers from 525.1 to 531.7 ps. The eight
-tile clock pins lie within 38.2 ps of each other at the slow corner and
-29.3 ps at the fast corner (runs/top-19-checks.txt).
+In runs/top-21 the mean latency of ``clk`` over all 7,891 registers of
+the top is 476.7 ps at the slow corner and 311.9 ps at the fast corner.
+The ``clk`` port registers range from 445.4 to 499.4 ps at the slow
+corner, within the specification's port skew at every corner, and the
+``aclk`` port registers from 508.7 to 515.9 ps. The eight tile clock
+pins lie within 28.5 ps of each other at the slow corner and 20.8 ps at
+the fast corner (runs/top-21-checks.txt).
 
 Port budgets
 ------------
@@ -417,11 +413,9 @@ or with the failing tool's error. ``SHA256SUMS`` is written last, so a
 revision folder without it is incomplete. The ECO revision fails in the
 same way when its databases or ``eco/`` are missing, so ``make handoff``
 fails until the ECO has been run on both levels. Both revisions were
-last written from tile-11 and top-19 and from eco-tile-03 and
-eco-top-03, on the top's RTL before the repair of ``6fd5983``, each
-ending with its ``SHA256SUMS`` (22 minutes for both, with
-``TILE_CORES=4 TOP_CORES=4``). The hand-off of the repaired top comes
-once top-20 and its ECO are signed off.
+last written from tile-12 and top-21 and from eco-tile-04 and
+eco-top-05, each ending with its ``SHA256SUMS`` (14 minutes for both,
+with the default ``TILE_CORES=8 TOP_CORES=12``).
 
 Release 1.0
 ~~~~~~~~~~~
@@ -468,9 +462,12 @@ corner, against the flat netlists (runs/top-13: 20.9 ps and 0.8 ps;
 runs/top-10: 21.7 ps and 2.0 ps), and in runs/top-18 by 21.2 ps of
 setup at the slow corner and 11.1 ps of hold at the fast corner
 (runs/top-18-flat.txt), and in runs/top-19 by 21.3 ps and 11.1 ps
-(runs/top-19-flat.txt). Leave that much margin at the tile boundary when
-you time the top on the tile's views. top-19 meets both flat: setup
-+7.4 ps at SS and hold +6.2 ps at FF.
+(runs/top-19-flat.txt), and in runs/top-21 by 20.8 ps and 10.4 ps
+(runs/top-21-flat.txt). Leave that much margin at the tile boundary when
+you time the top on the tile's views. top-21 meets both flat: setup
++8.5 ps at SS and hold +4.4 ps at FF; eco-top-05 meets both at
+869.5 ps: setup +3.3 ps at SS and hold +7.8 ps at FF
+(runs/eco-top-05-flat.txt).
 
 ``make clock-report-top`` reports the latency of each clock at the
 top's port registers and at every register, and the arrival of ``clk``
@@ -485,8 +482,8 @@ What was not checked
   beyond it.
 * The sign-off has no crosstalk, electromigration or dynamic-drop
   analysis, and none was run.
-* In runs/top-13, as in runs/top-10, the top's DRC covered 375 of the
-  die's 1,872 windows.
+* The top's DRC in its sign-off runs covers 375 of the die's 1,872
+  windows (top-21 and eco-top-05 as runs/top-10 and runs/top-13).
 * The hand-off has no abstract or timing model of the top itself.
 * No release run (``make signoff RELEASE=1`` from a clean checkout) has
   ended; each database was built and signed off in runs of its own

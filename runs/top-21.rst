@@ -186,3 +186,44 @@ two moved repeaters, which that ECO did not move, and ``record``, whose
 figures differed from eco-top-03's row. It read VSS 2.25% at the ECO's
 power, at ``wire11090`` on the same island rail, a miss of the top's
 2.0% that the island rule now prevents; eco-top-04 is superseded.
+
+eco-top-05's sign-off and own checks
+------------------------------------
+
+The whole sign-off run of the ECO top with ``--record``
+(``runs/eco-top-05-signoff.txt``, -j 6) passes, ``frozen`` against
+top-21's final DEF among the checks (no change to logic, ports, pins,
+pin order, outline or clock tree)::
+
+   SIGNOFF PASS cmu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+It reads setup +3.3 ps at SS (a path inside the output FIFO's queue) and
+hold +7.8 ps at FF, period 0.8695 ns against the goal's 0.8695, port
+skew 30.6 ps for ``clk`` at SS (limit 43.5 ps), the worst slew 0.278 ns
+at FF, 473.2 mW on the workload at 869.5 ps, and IR drop of 0.99% on VDD
+and 1.17% on VSS. The IR budget passes on eco-tile-04's and eco-top-05's
+sign-off runs::
+
+   ir_budget: pass: VDD tile 0.420% (at most 0.5), top 0.986% (at most 2.0), sum 1.406% (at most 2.5)
+   ir_budget: pass: VSS tile 0.362% (at most 0.5), top 1.172% (at most 2.0), sum 1.534% (at most 2.5)
+
+The own checks on the ECO databases (``runs/eco-top-05-checks.txt``):
+the island rule finds nothing to move, the floorplan check passes, the
+four-state runs on eco-tile-04's and eco-top-05's routed netlists pass
+in all three reset runs, the scan shift passes on all 6 chains, and the
+clock report passes, with ``aclk`` covered up to 57.8 ps later than
+``clk`` at the pins and up to 80.9 ps earlier (hold from ``clk`` to
+``aclk`` at FF +7.8 ps, hold from ``aclk`` to ``clk`` at FF +30.9 ps).
+``make flat-timing`` on both ECO levels' sign-off runs
+(``eco/cmu_eco.sdc``, the ECO tile's views) passes
+(``runs/eco-top-05-flat.txt``): flat, setup +3.3 ps at SS and hold
++7.8 ps at FF, no endpoint unconstrained; the tile's views read the tile
+inputs 21.7 ps better in setup at SS and 11.4 ps better in hold at FF.
+
+The hand-off
+------------
+
+``make handoff`` (``TILE_CORES=8``, ``TOP_CORES=12``, 14 minutes) wrote
+both revisions from tile-12 and top-21 and from eco-tile-04 and
+eco-top-05, each with its ``SHA256SUMS``: the SDC and tile views at
+909 ps for the base revision and at 869.5 ps for the ECO revision.

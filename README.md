@@ -10,7 +10,7 @@ the northeast quarter of its bounding box.
 
 ![The routed tile from the release run's GDS (release-1.0, the same layout as tile-10 and tile-11), macros in red and cells in blue, drawn without the power grid](runs/release-1.0-tile.png)
 
-![The routed top-20 from its GDS, on the repaired RTL, drawn the same way, with each tile from its own GDS](runs/top-20-top.png)
+![The routed top-21 from its GDS, on the repaired RTL, drawn the same way, with each tile from its own GDS](runs/top-21-top.png)
 
 The tile's RTL is frozen at commit `c8f92bf` and the top's at `6fd5983`
 (specification, RTL changes and the freeze). `6fd5983` repairs three
@@ -31,28 +31,35 @@ Where each level stands:
   twelve bench runs (runs/tile-12).
 - Tile, 1.15 GHz: its ECO at 869.5 ps, eco-tile-04, repairs nothing and
   gives SIGNOFF PASS (runs/tile-12).
-- Top, 1.10 GHz: top-20, the top from synthesis on the repaired RTL and
-  tile-12's views, with top-19's outline, pins, grid and flow, is routed
-  through the closing round and the swap stage, and gives SIGNOFF PASS
-  with `--record`, 29 passed: setup +10.7 ps at SS and hold +3.2 ps at
-  FF. Its own checks that have run pass but one: the IR budget's VSS
-  split misses, 2.157% at the top against 2.0% and 2.512% in sum against
-  2.5%, which `signoff/pending` lists. Flat timing has not run on it
-  (runs/top-20).
-- Top, 1.15 GHz: the ECO on top-20 (eco-top-04) has been built at
-  869.5 ps, touching 122 of 64,438 instances (0.19%), with +5.7 ps setup
-  at SS in its final report, and has not been signed off.
+- Top, 1.10 GHz: top-21, the top from synthesis on the repaired RTL and
+  tile-12's views, with top-19's outline, pins, grid and flow, gives
+  SIGNOFF PASS with `--record`, 29 passed: setup +8.5 ps at SS and hold
+  +3.5 ps at TT. Every own check of the project passes on it, the IR
+  budget among them (VSS 0.356% + 1.123% = 1.479%) (runs/top-21).
+  top-21 is top-20 closed again with one more rule in the closing round:
+  no rail of a repeater island carries more than two clock drivers.
+  top-20's sign-off run had read 2.157% of VSS drop on such a rail,
+  against the top's 2.0% (runs/top-20).
+- Top, 1.15 GHz: the ECO on top-21 (eco-top-05) at 869.5 ps touches 105
+  of 64,438 instances (0.16%), with +3.3 ps setup at SS in its final
+  report. It gives SIGNOFF PASS with `--record`, 30 passed, `frozen`
+  against top-21 and the 0.8695 ns period goal among them: setup +3.3 ps
+  at SS and hold +7.8 ps at FF. Its own checks pass, the IR budget among
+  them (VSS 0.362% + 1.172% = 1.534%) (runs/top-21).
 
-So the 1.15 GHz revision of the top is not signed off on the current
-RTL, and the 1.10 GHz revision misses one of the project's own checks.
-top-19 and its ECO eco-top-03 were signed off on the top's RTL before `6fd5983`, the
-ECO at 869.6 ps. They stay in runs/ with their sign-off runs, and the
-table below gives their figures where the current top has none yet.
-eco-top-03's move list (`eco/cmu_eco_moves.tcl`, two clock repeaters
+The ECO's move list, derived by the same rule from top-21's database, is
+empty, so the ECO moves no cell and its `[frozen]` section lists no
+exception. top-19's list (`eco/cmu_eco_moves.tcl`, two clock repeaters
 moved off an IR-limited rail, runs/eco-top-02) ran at commit `ca66ab5`
 and names top-19's cells. It stays in the tree, outside the build, and
 the top's ECO takes a move list only when `ECO_TOP_MOVES` names one.
-`signoff/pending` holds that one row.
+top-19 and its ECO eco-top-03 were signed off on the top's RTL before
+`6fd5983`; they stay in runs/ with their sign-off runs.
+
+The sign-off runs and the project's own checks of these four databases
+ran by their own commands and `make` targets, not through `make
+signoff`, so none of them holds a key in the build folder; the hand-off
+(`make handoff`) was written from them as a keyed stage.
 
 ## Release 1.0
 
@@ -64,8 +71,10 @@ databases of record byte for byte or, for the top's databases from the
 global route on, in everything but the global-route guides' internal ids
 (runs/release-1.0.rst). `0ca2aa1` holds the top's RTL before the repairs
 of `6fd5983`, so it will not be released, and the machine that held its
-build folder was replaced before the run could end. The release run is
-to be made again at a commit whose two top revisions are signed off.
+build folder was replaced before the run could end. Both revisions of
+both levels on the repaired RTL are now signed off (tile-12, eco-tile-04,
+top-21, eco-top-05), each by runs of its own; the release run at a
+commit that holds them has not been made.
 
 `make signoff` keys every stage by content, so a run cut off by the end
 of a working session resumes: clone the same commit afresh at the same
@@ -77,37 +86,40 @@ be lost, the run starts again from empty.
 ## Targets and results
 
 Each figure names the run that made it and the commit of the flow that
-built that run's database. The 1.10 GHz revision is tile-12 and the top
-top-20; the 1.15 GHz revision is eco-tile-04
-and the ECO on top-20. Where top-20 has no figure yet, the top's figures
-are those of top-19 and its ECO eco-top-03, signed off on the top's RTL
-before `6fd5983`, and are marked so. A revision's sign-off runs are the
-ones with `--record`, whose rows stand in `runs/signoff.csv`.
+built that run's database. The 1.10 GHz revision is tile-12 and top-21;
+the 1.15 GHz revision is eco-tile-04 and eco-top-05, the ECO on top-21.
+top-21's closing round ran at commit `4ef112a`; later commits change
+only the comments of `flow/cmu/island_rails.tcl` and `flow/cmu/close.tcl`
+(the figures of top-20's island rails and of the first attempt), which
+still changes the closing round's key, so a run resumed at a later
+commit in the same build folder closes the top again. A revision's
+sign-off runs are the ones with `--record`, whose rows stand in
+`runs/signoff.csv`.
 
 | Target | Specification | 1.10 GHz revision | 1.15 GHz revision (ECO) | Runs and commits |
 |---|---|---|---|---|
 | Core clock, tile, routed | 909 ps; 869.5 ps in the ECO | setup +68.8 ps at SS, hold +10.4 ps at FF | setup +29.3 ps, hold +10.4 ps (nothing repaired) | runs/tile-12 (`2c5e221`; the layout of tile-10 at `c0036bd`) |
-| Core clock, top, routed, both modes | 909 ps; 869.5 ps in the ECO | top-20: setup +10.7 ps at SS, hold +3.2 ps at FF (final report +9.0 ps, +4.2 ps) | eco-top-03, earlier RTL, at 869.6 ps: setup +12.0 ps at SS, hold +8.5 ps at FF | runs/top-20 (`84d2555`), runs/eco-top-03 (`ca66ab5`) |
+| Core clock, top, routed, both modes | 909 ps; 869.5 ps in the ECO | top-21: setup +8.5 ps at SS, hold +3.5 ps at TT, +4.4 ps at FF (final report +5.8 ps, +4.4 ps) | eco-top-05: setup +3.3 ps at SS, hold +7.8 ps at FF (final report +3.3 ps, +7.8 ps) | runs/top-21 (`4ef112a`), runs/top-21-signoff.txt, runs/eco-top-05-signoff.txt |
 | Tile sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 passed with `--record`, on the twelve bench runs and the repaired top RTL | SIGNOFF PASS, 29 passed with `--record`, frozen and the period goal among them | runs/tile-12-signoff.txt, runs/eco-tile-04-signoff.txt |
-| Top sign-off, both modes | SIGNOFF PASS | top-20: SIGNOFF PASS, 29 passed with `--record`, goals among them | eco-top-03, earlier RTL: SIGNOFF PASS, 30 passed with `--record`; a second run without it, 31 passed | runs/top-20-signoff.txt, runs/eco-top-03-signoff.txt and -confirm.txt |
-| Instances touched by the ECO | at most 5% at each level | | tile 0 of 37,251 (0.00%, eco-tile-04); top, eco-top-03 on top-19: 69 of 61,304 (0.11%) | runs/tile-12, runs/eco-top-03, `scripts/eco_share.py` |
-| Port skew at the top | at most 5% of the period (45.5 ps; 43.5 ps) | top-20: 28.2 ps at SS | eco-top-03: 30.9 ps at SS | sign-off `clocks` |
-| Slew | at most 0.32 ns data, 60 ps clock | top-20: 0.259 ns at SS, 0.268 ns at FF | eco-top-03: 0.282 ns; clock 31.3 ps | sign-off `electrical`, `clocks` |
-| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% on each rail | tile-12 and top-20: VDD 0.41% + 1.48% = 1.90%, VSS 0.36% + 2.16% = 2.51%, a miss (`signoff/pending`) | eco-tile-03 and eco-top-03: VDD 0.42% + 1.09% = 1.51%, VSS 0.36% + 1.51% = 1.87% | `scripts/ir_budget.py` on the sign-off reports |
-| Power on the workload, TT | (estimate 332 mW) | tile-12 54.3 mW; top-20 461.5 mW | eco-tile-04 55.6 mW; eco-top-03 472.0 mW | sign-off `power` |
-| SLVT share | at most 32% of cells at each level | tile-12 0.2%; top-20 1.9% of 61,347 cells (top-19 2.2%) | eco-tile-04 0.2%; eco-top-03 2.3% | `make slvt-tile`, `make slvt-top`, `make eco-slvt-top` |
-| Flat timing | met at SS and FF | top-20: not run yet. top-19, earlier RTL: setup +7.4 ps at SS, hold +6.2 ps at FF | eco-top-03: setup +12.0 ps at SS, hold +8.5 ps at FF | runs/top-19-flat.txt, runs/eco-top-03-flat.txt |
-| Scan shift | every chain shifts | tile-12 4 chains; top-20 6 chains | eco-top-03 6 chains | `make scan-shift-top`, runs/top-20-checks.txt, runs/eco-top-03-checks.txt |
-| Four-state reset | no unknown control output after reset | RTL at `2c5e221`: none, in three reset runs. Routed netlists of tile-12 and top-20: none, in three reset runs | eco-top-03's netlists: none, in three reset runs | `make fourstate`, `make fourstate-netlist`, runs/top-20-checks.txt, runs/eco-top-03-checks.txt |
-| Clock report | latency and skew at ports and tile pins | top-20: tile pins within 28.5 ps at SS; clk port registers 448.1 to 499.7 ps at SS; the timing covers `aclk` up to 54.2 ps later than `clk` and 106.3 ps earlier at the pins | eco-top-03: tile pins within 38.2 ps at SS; clk port registers 459.8 to 502.7 ps at SS | runs/top-20-checks.txt, runs/eco-top-03-clock.txt |
-| Load of the ECO | setup endpoints within 40 ps of zero at SS | tile-12 0; top-20 121 (3,067 cells is 5%) | | `make near-critical-top`, runs/top-20-checks.txt |
+| Top sign-off, both modes | SIGNOFF PASS | top-21: SIGNOFF PASS, 29 passed with `--record`, goals among them | eco-top-05: SIGNOFF PASS, 30 passed with `--record`, `frozen` and the period goal among them | runs/top-21-signoff.txt, runs/eco-top-05-signoff.txt |
+| Instances touched by the ECO | at most 5% at each level | | tile 0 of 37,251 (0.00%, eco-tile-04); top 105 of 64,438 (0.16%, eco-top-05) | runs/tile-12, runs/top-21, `scripts/eco_share.py` |
+| Port skew at the top | at most 5% of the period (45.5 ps; 43.5 ps) | top-21: 30.7 ps at SS | eco-top-05: 30.6 ps at SS | sign-off `clocks` |
+| Slew | at most 0.32 ns data, 60 ps clock | top-21: 0.263 ns at SS, 0.278 ns at FF; clock 34.4 ps | eco-top-05: 0.263 ns at SS, 0.278 ns at FF; clock 34.4 ps | sign-off `electrical`, `clocks` |
+| IR drop split (DR-10, R2-1) | tile 0.5%, top 2.0%, sum 2.5% on each rail | tile-12 and top-21: VDD 0.41% + 0.94% = 1.36%, VSS 0.36% + 1.12% = 1.48% | eco-tile-04 and eco-top-05: VDD 0.42% + 0.99% = 1.41%, VSS 0.36% + 1.17% = 1.53% | `scripts/ir_budget.py` on the sign-off reports, runs/top-21-signoff.txt, runs/eco-top-05-signoff.txt |
+| Power on the workload, TT | (estimate 332 mW) | tile-12 54.3 mW; top-21 461.5 mW | eco-tile-04 55.6 mW; eco-top-05 473.2 mW | sign-off `power` |
+| SLVT share | at most 32% of cells at each level | tile-12 0.2%; top-21 1.9% of 61,347 cells | eco-tile-04 0.2%; eco-top-05 2.0% of 61,365 | `make slvt-tile`, `make slvt-top`, `make eco-slvt-top` |
+| Flat timing | met at SS and FF | top-21: setup +8.5 ps at SS, hold +4.4 ps at FF | eco-top-05: setup +3.3 ps at SS, hold +7.8 ps at FF | runs/top-21-flat.txt, runs/eco-top-05-flat.txt |
+| Scan shift | every chain shifts | tile-12 4 chains; top-21 6 chains | eco-top-05 6 chains | `make scan-shift-top`, runs/top-21-checks.txt, runs/eco-top-05-checks.txt |
+| Four-state reset | no unknown control output after reset | RTL at `2c5e221`: none, in three reset runs. Routed netlists of tile-12 and top-21: none, in three reset runs | netlists of eco-tile-04 and eco-top-05: none, in three reset runs | `make fourstate`, `make fourstate-netlist`, runs/top-21-checks.txt, runs/eco-top-05-checks.txt |
+| Clock report | latency and skew at ports and tile pins | top-21: tile pins within 28.5 ps at SS; clk port registers 445.4 to 499.4 ps at SS; the timing covers `aclk` up to 54.4 ps later than `clk` and 106.0 ps earlier at the pins | eco-top-05: the timing covers `aclk` up to 57.8 ps later than `clk` and 80.9 ps earlier at the pins | runs/top-21-checks.txt, runs/eco-top-05-checks.txt |
+| Load of the ECO | setup endpoints within 40 ps of zero at SS | tile-12 0; top-21 93 (3,067 cells is 5%) | | `make near-critical-top`, runs/top-21-checks.txt |
 | A stage at 869 ps, routed tile (DR-11) | met | +49.8 ps (+89.8 ps at 909 ps) | | runs/tile-09 |
 | Core clock, tile, placed at SS | WNS no worse than -45 ps | +81.9 ps (+41.9 ps at 869 ps) | | runs/tile-05 |
 | Core clock, top, placed at SS | WNS no worse than -45 ps | -43.1 ps on the frozen RTL (top-13: -27.9 ps) | | runs/top-14 |
 | Top global route (DR-4) | no overflow in the channel and strip | 0 on every layer after 5 extra rounds, without the slot's region adjustments (top-14: 11) | | runs/top-16 |
 | Sustained import rate | 350 atoms per 1,000 cycles | 374 at 5 lanes | 374 at the raised clock | bench run `workload`, runs/tile-12-signoff.txt |
 | Tile size | about 27,000 cells | 35,408 cells routed, 31,781 synthesized, at 5 lanes | unchanged | runs/tile-09 |
-| Top size | about 16,000 cells | top-20: 44,086 synthesized from the repaired RTL, 64,438 routed without fill | eco-top-03: 61,329 | runs/top-20, runs/top-19, runs/eco-top-03 |
+| Top size | about 16,000 cells | top-21: 44,086 synthesized from the repaired RTL, 64,438 routed without fill | eco-top-05: 64,456 | runs/top-20, runs/top-21 |
 | Tile utilization | 52% | 55.0% routed | | runs/tile-08 |
 | Channel and strip width | at most 10 um | 9.984 um | unchanged | runs/top-10 |
 | Testbench | every run passes | 12 of 12 | 12 of 12 | sign-off `bench`, runs/tile-12-signoff.txt |
@@ -137,6 +149,7 @@ which the project needs but does not contain.
 | `make fourstate`, `make fourstate-netlist`, `make scan-shift-tile`, `make scan-shift-top` | The four-state reset runs on the RTL and on the routed netlists, and the scan shift simulations |
 | `make flat-timing`, `make clock-report-tile`, `make clock-report-top` | Flat timing across the tiles, clock latency and skew; at the top also the worst slacks between `clk` and `aclk` and the skew at the pins that they cover in each direction, which fails where none is covered (runs/clock-report-probe.txt) |
 | `make floorplan-check`, `make floorplan-check-top` | The floorplan and scan targets of each level |
+| `make island-rails-top` | The closing round's rule on a final database of the top (`ISLAND_ODB`): fails where a rail of a repeater island carries more than two clock drivers (runs/island-rails-probe.txt) |
 | `make slvt-tile`, `make slvt-top` | The SLVT share of each level |
 | `make near-critical-tile`, `make near-critical-top` | The setup endpoints within 40 ps of zero at SS, the load of the 1.15 GHz ECO |
 | `make eco-tile` | The tile's 1.15 GHz timing ECO on its routed database, as the flow variant `eco`, with the share of touched instances, the SLVT share and the timing before and after |
