@@ -531,11 +531,12 @@ all three runs passed; without them, the same netlist failed on
 ``scan_out`` as top-18's did (runs/top-19). On top-19's fifth closing
 round the gates drove the ports and its sign-off run failed the port
 buffers; the gate now stands ahead of each port's buffer, or drives the
-port through a new one. On the routed netlists of top-19, the top of
-record, and of its ECO eco-top-03, both signed off, ``make
-fourstate-netlist`` passed all three runs with every output, ``scan_out``
-among them, known at every sample (runs/top-19-checks.txt,
-runs/eco-top-03-checks.txt).
+port through a new one. On the routed netlists of top-21 and of its ECO
+eco-top-05, both signed off on the repaired RTL, with tile-12's and
+eco-tile-04's, ``make fourstate-netlist`` passed all three runs with
+every output, ``scan_out`` among them, known at every sample
+(runs/top-21-checks.txt, runs/eco-top-05-checks.txt), as it did on
+top-19 and eco-top-03 on the earlier RTL.
 
 With the reset of ``axil_bvalid`` cut in a scratch copy of the top
 netlist (the reset input of the gate ahead of its flop tied to 1), both
