@@ -61,8 +61,9 @@ The first closing round with the rule put the swapped cells' nets on the
 placement estimate, as it does for a tree buffer that moves by tens of
 microns. Those nets include the upper tree nets that drive the swapped
 drivers (``clknet_4_4_0_clk_regs`` and others), and on the estimate their
-subtrees' clock moved: hold read -47.1 ps at FF before repair (top-20:
--22.9 ps), the hold repair inserted 154 buffers (top-20: 86), and the
+subtrees' clock moved: hold read -31.3 ps at SS and -47.1 ps at FF
+before repair (the second attempt, below: -22.9 ps, as top-20, and
+-25.9 ps), the hold repair inserted 154 buffers (top-20: 86), and the
 detailed route went from 2,742 violations after its first pass to 631
 after its seventh, about ten minutes a pass. It was stopped there. The
 swaps keep their nets' extracted wires now, since each cell moves by a
