@@ -197,10 +197,10 @@ the test or run that covers the fault and whether it has run.
        the ``aclk`` toggle, so a command that nobody wrote executed,
        and the ``aclk`` registers kept their settings.
      - medium
-     - The shared logic stays in reset for five ``clk`` edges after
-       ``rst_n`` rises (Reset in the interface specification), so the
-       reset covers at least two ``aclk`` edges, and both domains and
-       all tiles are reset together.
+     - With L the last ``clk`` edge at which ``rst_n`` is low, the
+       shared logic is in reset at every ``clk`` edge up to L + 6 (Reset
+       in the interface specification), so the reset covers at least two
+       ``aclk`` edges, and one pulse resets both domains and every tile.
      - Bench run ``reset``: a one-cycle pulse of ``rst_n`` after an odd
        number of commands, then every register read back at its reset
        value.

@@ -237,11 +237,10 @@ Reset
 
 ``rst_n`` is active low and synchronous to ``clk``. A register at the pin
 samples it, and it resets both clock domains and every tile. There is no
-reset of one domain alone. The internal reset stays asserted while
-``rst_n`` is low and for four more ``clk`` cycles, so a pulse of one
-cycle is enough. After every reset each tile clears its banks in 64
-cycles, and the router link accepts beats once ``STATUS.READY`` is 1 and
-``CTRL.ENABLE`` has been set. A reset in the middle of a step loses that
+reset of one domain alone. A pulse of one cycle is enough. After every
+reset each tile clears its banks in 64 cycles, and the router link
+accepts beats once ``STATUS.READY`` is 1 and ``CTRL.ENABLE`` has been
+set. A reset in the middle of a step loses that
 step. The interface specification (Reset) gives the behaviour of every
 port through a reset.
 

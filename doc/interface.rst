@@ -208,8 +208,9 @@ registered next to its pin and every output comes from a register.
      - 4, 4
      - The tile's scan chains
 
-Every output but ``drn_data`` and ``scan_out`` is 0 from the ``clk`` edge
-after the first edge that samples ``rst_n`` low, until the reset ends.
+Every output but ``drn_data`` and ``scan_out`` falls to 0 at the ``clk``
+edge after the first edge that samples ``rst_n`` low, and stays 0 until
+the reset ends.
 ``sts_ready`` rises at the 65th ``clk`` edge after the first edge that
 samples ``rst_n`` high.
 
@@ -445,10 +446,11 @@ Reset
 pin. It resets both the ``clk`` and the ``aclk`` domain and every tile.
 There is no reset of one domain alone. With L the last ``clk`` edge at
 which ``rst_n`` is low, the shared logic is in reset at every ``clk`` edge
-up to L + 6, and the AXI readies are 1 from the first ``aclk`` edge after
-L + 6. The reset therefore always covers at least two ``aclk`` edges, and
-a pulse one cycle long resets everything. The tiles get the reset through
-registers and leave it later than the shared logic.
+up to L + 6, and the AXI readies rise at the first ``aclk`` edge after
+L + 6, so the first handshake can be at the next ``aclk`` edge. The reset
+therefore always covers at least two ``aclk`` edges, and a pulse one
+cycle long resets everything. The tiles get the reset through registers
+and leave it later than the shared logic.
 
 Call E the first ``clk`` edge at which ``rst_n`` is low. A transfer on
 the router link or the AXI4-Lite port at the first edge of the port's
@@ -583,10 +585,12 @@ Where requests meet
        after that edge and counts later events from zero. An event at
        that edge is lost. A beat changes its counter and flag four
        ``clk`` edges after it is accepted, or later if it waits in the
-       import queue.
+       import queue. A read of a counter accepted at the command's edge
+       or earlier returns the value before the command, and one accepted
+       later the value after it.
    * - ``CMD.CLEAR_FLAGS`` while a flag is set
      - The same. A flag set at the command's edge is cleared.
-   * - AXI read of a register that a write changes
+   * - AXI read of ``CTRL``, ``ORIGIN`` or ``MESH`` after a write to it
      - A read accepted at the write's ``aclk`` edge or at the next
        ``aclk`` edge returns the old value, and one accepted later
        returns the new value.
